@@ -1,0 +1,344 @@
+Quillback-BRU specification
+===========================
+
+Quillback-BRU is the blind-rotation tile of a TFHE bootstrapping accelerator.
+It takes one ciphertext at a time, runs the blind-rotation loop over its mask
+coefficients, and returns the rotated accumulator. It is built in ASAP7 for a
+core clock of 1.1 GHz (0.909 ns). The accelerator carries 64 tiles.
+
+The tile has two hardened levels. The transform engine ``bru_engine`` is
+closed once and placed four times. The tile ``bru_tile`` contains the spine
+logic between the engines and is the top level. The ports, registers and
+packet formats are given in the interface document (*Quillback-BRU
+interface*). This document gives the function, the schedule, the memories,
+the clocks and resets, and the floorplan.
+
+Arithmetic
+----------
+
+The modulus is a prime ``q = q_h * 2^16 + 1`` with ``q_h`` in
+``0x8000 .. 0xFFFE``, so ``2^31 < q < 2^32 - 2^16``. The smallest such prime
+has ``q_h = 0x8013`` (q = 2,148,728,833) and the largest has ``q_h = 0xFFF0``
+(q = 4,293,918,721). The tile is given ``q_h`` only. Other values of
+``q_h``, or a ``q`` that is not prime, give results that this document does
+not define.
+
+The ring has N = 1,024 coefficients and ``X^N = -1``.
+
+Montgomery multiplication
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The multiplier ``mont(a, b)`` returns ``a * b * 2^-32 mod q``. It uses the
+word-level reduction of *TP-NTT: Batch NTT Hardware with Application to
+Relinearization*, section 3.3, in two iterations of 16 bits. Because
+``q = 1 mod 2^16``, each iteration needs only ``q_h``:
+
+1. ``T = a * b`` (64 bits).
+2. Twice: ``m = (-T) mod 2^16``, then ``T = (T >> 16) + (T[15:0] != 0) + m * q_h``.
+   This equals ``(T + m * q) / 2^16`` exactly.
+3. ``T`` is now below ``2q``. If ``T > q``, subtract ``q``.
+
+The result lies in ``[0, q]``. It equals ``q`` exactly when ``a * b`` is a
+nonzero multiple of ``q``. With every stored value below ``q`` this happens
+only when one operand is a key coefficient equal to ``q`` and the other is
+nonzero. ``m`` must be ``(-T) mod 2^16``, never ``2^16 - T[15:0]``, which
+would turn a zero product into ``q``.
+
+The accepted inputs are ``a`` in ``[0, q]`` and ``b`` in ``[0, q)``.
+
+The engine ECO changes step 3 to "if ``T >= q``, subtract ``q``", so the
+result lies in ``[0, q)``. The reference model has this as an option.
+
+Modular addition and subtraction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every adder and subtractor accepts operands in ``[0, q]`` and returns a
+value in ``[0, q)``:
+
+* ``add(a, b)``: the sum lies in ``[0, 2q]``. Subtract ``2q`` if it is at
+  least ``2q``, else ``q`` if it is at least ``q``.
+* ``sub(a, b)``: the difference lies in ``[-q, q]``. Add ``q`` if it is
+  negative, subtract ``q`` if it is at least ``q``.
+
+Value ranges
+~~~~~~~~~~~~
+
+Every coefficient that is stored or sent lies in ``[0, q)``, with two
+exceptions. Key coefficients are accepted in ``[0, q]``, where ``q`` is an
+alias of zero. Products that an engine sends during the pointwise phase lie
+in ``[0, q]`` and can be ``q`` (before the ECO). Accumulator coefficients
+that a ciphertext brings must lie in ``[0, q)``.
+
+Transforms
+~~~~~~~~~~
+
+``psi`` is a primitive 2,048-th root of unity modulo ``q``, chosen by
+software. ``br(k)`` reverses the 10 bits of ``k``. Twiddles are stored in
+Montgomery form (multiplied by ``2^32 mod q``):
+
+============================ =============================================
+table entry                  value
+============================ =============================================
+forward ``k``, 1 .. 1,023    ``psi^br(k) * 2^32 mod q``
+forward 0                    not read
+inverse ``k``, 2 .. 1,023    ``psi^-br(k) * 2^32 mod q``
+inverse 1                    ``psi^-br(1) * N^-1 * 2^32 mod q``
+inverse 0                    ``N^-1 * 2^32 mod q``
+============================ =============================================
+
+The forward transform is the Cooley-Tukey transform in place, normal order
+in and bit-reversed order out. Stage ``s`` (0 to 9) has ``t = 512 >> s``
+and ``m = 2^s``. For every ``j`` whose bit ``log2(t)`` is 0, with
+``w`` = forward entry ``m + (j >> (10 - s))``::
+
+    v = mont(a[j + t], w)
+    a[j], a[j + t] = add(a[j], v), sub(a[j], v)
+
+The inverse transform is the Gentleman-Sande transform in place,
+bit-reversed order in and normal order out. Stage ``s`` (0 to 9) has
+``t = 1 << s`` and ``h = 512 >> s``. For stages 0 to 8, with ``w`` =
+inverse entry ``h + (j >> (s + 1))``::
+
+    a[j], a[j + t] = add(a[j], a[j + t]), mont(sub(a[j], a[j + t]), w)
+
+The last stage (``t = 512``) merges the factor ``N^-1``::
+
+    a[j], a[j + 512] = mont(add(a[j], a[j + 512]), inverse 0), mont(sub(a[j], a[j + 512]), inverse 1)
+
+``INTT(NTT(x) * y)`` is then the negacyclic product of ``x`` and ``y``,
+where ``*`` is ``mont`` applied coefficient by coefficient and ``y`` holds
+key coefficients in Montgomery form, in the transform's output order.
+
+One loop step
+-------------
+
+The accumulator holds two polynomials ``A0`` and ``A1``. Step ``i`` takes the
+mask coefficient ``a_i`` in ``[0, 2N)`` and does the following for
+``p = 0, 1``:
+
+1. Rotate: ``r[j] = X^(a_i) * A_p``. With ``k = (j - a_i) mod N`` and
+   ``e = k + a_i``, ``r[j] = A_p[k]`` if ``(e div N)`` is even, else
+   ``neg(A_p[k])``, where ``neg(0) = 0`` and ``neg(x) = q - x``.
+2. Subtract: ``d[j] = sub(r[j], A_p[j])``.
+3. Centre: ``c = d`` if ``d <= q_h * 2^15``, else ``c = d - q``.
+4. Split: ``g0`` is the low 16 bits of ``c`` read as a signed number, and
+   ``g1 = (c - g0) / 2^16``. Both lie in ``[-2^15, 2^15)``. Each digit is
+   reduced into ``[0, q)`` by adding ``q`` when it is negative:
+   ``G_p0``, ``G_p1``.
+5. Engine ``e = 2p + k`` receives ``G_pk`` and computes
+   ``F_e = NTT(G_pk)``, ``P_e0 = F_e * K_e0`` and ``P_e1 = F_e * K_e1``,
+   where ``K_e0`` and ``K_e1`` are the step's key polynomials for engine
+   ``e``.
+6. The spine adder forms ``S_c = add(add(P_0c, P_1c), add(P_2c, P_3c))`` for
+   ``c = 0, 1``.
+7. Engine 0 computes ``INTT(S_0)`` and engine 2 computes ``INTT(S_1)``.
+8. Accumulate: ``A_c[j] = add(A_c[j], INTT(S_c)[j])``.
+
+A ciphertext with ``n`` mask coefficients runs ``n`` steps in order.
+``n = 0`` returns the accumulator unchanged.
+
+Engine phases
+-------------
+
+An engine runs one phase for each command and holds its working polynomial
+in place between phases. With ``BUTTERFLIES = 2`` (``bru_pkg``), each
+transform stage but the inverse's last does two butterflies a cycle.
+
+============= ============================================================ ========
+phase         work                                                         cycles
+============= ============================================================ ========
+forward       takes 512 input beats (2 digits each), then 10 stages        512 + 2,560
+pointwise     one key beat a cycle, two products out a fixed time later    1,024
+pointwise-sum the same, and writes each sum beat it receives back in place 1,024
+inverse       9 stages, then the last stage streamed out, 2 coefficients   2,304 + 512
+============= ============================================================ ========
+
+Each stage starts when the previous one has written its last word, so each
+stage costs its 256 cycles plus the read-to-write latency of the pipeline.
+
+Working memory
+~~~~~~~~~~~~~~
+
+The working polynomial is 512 words of two coefficients: word ``w`` holds
+``a[2w]`` in bits 31:0 and ``a[2w + 1]`` in bits 63:32. It sits in four
+banks of 128 words, one ``fakeregfile_128x64`` each, with one read and one
+write port::
+
+    bank(w) = w[1:0] ^ {0, parity(w[8:2])}
+    row(w)  = w[8:2]
+
+Each cycle of a stage reads two words that differ in exactly one bit of
+``w`` and writes the same two words later. Flipping bit 0 or 1 changes
+``w[1:0]``; flipping bit 2 to 8 changes the parity. The two words therefore
+always lie in different banks, for every stage and for the writes.
+
+In a stage with ``t >= 2`` the two words are ``w`` and ``w + t/2`` and hold
+two butterflies that share a twiddle. In the forward transform's last stage
+and the inverse transform's first (``t = 1``) the words are ``2c`` and
+``2c + 1``, each holding one butterfly, with twiddles at entries ``2c`` and
+``2c + 1`` of the stage's group, which lie in one twiddle word. The
+inverse transform's last stage pairs ``w`` with ``w + 256``. It does one
+butterfly a cycle on both multipliers and emits its results in normal
+order: a first pass over words 0 to 255 gives coefficients 0 to 511, and a
+second pass re-reads the same words for coefficients 512 to 1,023.
+
+Twiddle memory
+~~~~~~~~~~~~~~
+
+Two ``fakeram_256x128`` hold four twiddles a word: RAM 0 the forward table
+and RAM 1 the inverse table, entry ``k`` in word ``k >> 2``, lane ``k[1:0]``
+(bits ``32 * lane`` up). The RAM has no write mask, so a word is written
+whole: the engine stages lanes 0 to 2 and writes the word when lane 3 is
+written.
+
+Step schedule
+-------------
+
+With ``BUTTERFLIES = 2``:
+
+==================================================================== =========
+phase                                                                cycles
+==================================================================== =========
+intake: rotate, subtract and decompose, 2 coefficients a cycle        512
+forward transform, 10 stages of 256                                  2,560
+pointwise, 1 coefficient a cycle in each engine                      1,024
+inverse transform, 9 stages of 256 and a last stage of 512           2,816
+turnarounds of stages and phases, and the step loop                  at most 688
+step                                                                 at most 7,600
+==================================================================== =========
+
+The pointwise phase starts only when the key buffer holds the whole step's
+keys, so no engine stalls inside a phase. The engines run in lockstep with
+fixed latencies, so the spine adder needs no buffering.
+
+The step loop runs from the last inverse-transform output at engine 0's
+port to the next step's first digit in an engine's input register. It is at
+most 12 cycles. It contains the top's input register, the accumulate add,
+the RAM write, the aligned and rotated reads, the RAM output register, the
+rotate and subtract, the decomposition, the top's output register and the
+engine's input register.
+
+Accumulator
+~~~~~~~~~~~
+
+Eight ``fakeram7_256x32`` (single port) hold the accumulator: polynomial
+``p``, bank ``j mod 4``, row ``j div 4``. The intake reads an aligned group
+of four coefficients and then the rotated group ``j - a_i .. j + 3 - a_i``
+(mod N), which always hits four different banks. The accumulate takes two
+coefficients a cycle in normal order, so it reads banks {0, 1} and {2, 3} on
+alternate cycles, and writes an odd number of cycles after it reads, so
+that a read and a write never meet in one bank.
+
+Key buffer
+~~~~~~~~~~
+
+Four ``fakeram7_256x256``: RAM ``e`` holds engine ``e``'s two key
+polynomials of the step, eight coefficients (four beats) a row. During the
+pointwise phase all four RAMs are read in lockstep, one row every four
+cycles, and each row's 256 bits are serialized into four key beats for its
+engine. Each drained row frees four beat slots, which are returned to the
+memory fabric as credits, one a cycle. Refill beats are written a whole row
+at a time. A row write that meets a serializer read on the same RAM waits a
+cycle, because reads have priority. The key port keeps two row registers so
+that the next row can assemble meanwhile.
+
+Configuration
+-------------
+
+Software writes ``q_h``, ``n`` and the twiddle tables over the register port
+while the enable bit is 0, and then sets it. Once set, the enable bit is
+cleared only by ``rst_n``. Configuration and twiddle writes made while it
+is 1 are ignored and set a sticky error bit. To reconfigure, you reset the
+core slice (``rst_n``), which also empties the key buffer and restarts the
+credits, and the memory fabric restarts the key stream at step 0 of the
+next ciphertext.
+
+Clocks and resets
+-----------------
+
+========= ========= ================= ============== ========================
+clock     port      func              shift          domain
+========= ========= ================= ============== ========================
+clk       clk       0.909 ns, 1.1 GHz 5.0 ns         everything but the port
+clk_reg   clk_reg   5.0 ns, 200 MHz   5.0 ns         register port
+========= ========= ================= ============== ========================
+
+The clocks are asynchronous to each other. The register port's
+request/acknowledge crossing uses two-flop synchronizers, with the address
+and data held stable while they cross.
+
+``rst_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each is
+synchronized into its own domain by two flip-flops and used as a
+synchronous reset, because the kit's scan flip-flops have no asynchronous
+reset. ``rst_n`` is also synchronized into ``clk_reg`` so that the register
+port sees the core's reset.
+
+``rst_n`` is the reset of the accelerator's core-clock slice. The memory
+fabric and the ciphertext and result partners leave reset with it.
+Asserted alone, it:
+
+* clears the enable bit, the configuration registers, the error bits, the
+  sequencer, the ports' buffers and the key buffer's accounting;
+* holds ``ct_ready``, ``res_valid`` and ``key_credit`` low;
+* leaves the RAM contents as they were. The twiddle tables must be written
+  again before the enable bit is set;
+* ends a register request that was under way: the request is acknowledged
+  after the core leaves reset, without being carried out, and the port's
+  abort bit is set. Requests made while the core is in reset wait.
+
+After ``rst_n`` is released, the key port waits 16 cycles and then returns
+4,096 credits, one a cycle.
+
+``rst_reg_n`` asserted alone resets the register port's ``clk_reg`` side. A
+request under way is lost: a write may or may not have been carried out,
+and no acknowledge is given. The port takes a new request only once both
+sides of the crossing are idle again.
+
+Minimum reset lengths: ``rst_n`` low for at least 32 ``clk`` cycles
+(29.1 ns), which covers its two-stage synchronizer in both domains (two
+``clk_reg`` cycles are 10 ns), the clock gates' latch cycle and the reset of
+every pipeline. ``rst_reg_n`` low for at least 4 ``clk_reg`` cycles (20 ns).
+Both clocks run during reset.
+
+Clock gates are ICG cells behind the ``bru_clock_gate`` wrapper. Their
+enable is the functional enable OR the synchronized reset, so every register
+sees clock edges during reset, and their test enable is ``scan_en``.
+
+Modes
+~~~~~
+
+``func`` is the mission mode. ``shift`` is scan shift: ``scan_en`` is 1 and
+both clocks run at 200 MHz. You enter and leave shift mode only while the
+core slice is in reset (``rst_n`` and ``rst_reg_n`` low). Each engine has 4
+scan chains. The tile has 20: tile chain ``4e + c`` runs through engine
+``e``'s chain ``c``, chains 16 to 18 hold the top's ``clk`` flip-flops and
+chain 19 holds the ``clk_reg`` flip-flops. No chain ends on a synchronizer's
+first stage.
+
+Memories
+--------
+
+All 36 macros are the ASAP7 platform's fakeram views. Their signal pins are
+all on the left edge (M4). They have typical timing only, so their paths
+carry a 10% derate and every figure that rests on them is an estimate.
+
+==================== ======================= ========== ======= ===================================
+use                  macro                   per engine in tile organisation
+==================== ======================= ========== ======= ===================================
+working polynomial   fakeregfile_128x64      4          16      two coefficients a word, 4 banks
+twiddles             fakeram_256x128         2          8       four twiddles a word, whole words
+accumulator          fakeram7_256x32                    8       4 banks a polynomial
+key buffer           fakeram7_256x256                   4       one RAM an engine, 8 coefficients a row
+==================== ======================= ========== ======= ===================================
+
+The platform's fakeram views carry placeholder power tables. The flow and
+sign-off read copies of the four views with the power tables removed and the
+timing unchanged, made at run time by ``scripts/strip_ram_power.py``, so that
+each RAM draws exactly the specification's figure (2 mW for each 256x256, 1
+mW for every other RAM).
+
+Size
+----
+
+The estimate is 24,000 cells an engine and 14,000 in the top, about 110,000
+placed cells in all. The counts at synthesis are in the README.

@@ -1,0 +1,20 @@
+// Key buffer RAM, 256 x 256, single port
+module bru_ram_key (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   addr,
+  input  logic [255:0] write_data,
+  output logic [255:0] read_data
+);
+
+  fakeram7_256x256 u_ram (
+    .clk    (clk),
+    .ce_in  (enable),
+    .we_in  (write_enable),
+    .addr_in(addr),
+    .wd_in  (write_data),
+    .rd_out (read_data)
+  );
+
+endmodule

@@ -1,0 +1,30 @@
+# Quillback-BRU transform engine: the specification's limits
+kind = "block"
+kit = "asap7"
+
+# Planned size: twice the engine's estimate of 24,000 cells
+cells = 48000
+
+# Drop budget inside the engine, from its own pins; the tile takes the rest of 2.5%
+[limits]
+ir_drop_pct = 0.75
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeregfile_128x64 = 1.0
+macro_mw.fakeram_256x128 = 1.0
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.909
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
