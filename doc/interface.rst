@@ -251,6 +251,12 @@ The pointwise output latency is the same for every beat and every engine,
 so four engines given the same beats in the same cycles answer in the same
 cycles. Products can equal ``q`` (before the ECO).
 
+``out_data`` is 0 after reset and holds the last beat between beats.
+
+The engine registers ``rst_n`` once more inside, so it takes no command,
+beat or twiddle write in the first two cycles after ``rst_n`` rises at its
+port.
+
 Twiddle writes (``tw_write``) are taken only while ``busy`` is 0, with the
 lane staging of the tile's twiddle registers. ``cfg_q_high`` must not
 change while ``busy`` is 1.

@@ -44,7 +44,8 @@ only when one operand is a key coefficient equal to ``q`` and the other is
 nonzero. ``m`` must be ``(-T) mod 2^16``, never ``2^16 - T[15:0]``, which
 would turn a zero product into ``q``.
 
-The accepted inputs are ``a`` in ``[0, q]`` and ``b`` in ``[0, q)``.
+One operand may be ``q`` (a key coefficient). The other must lie in
+``[0, q)``.
 
 The engine ECO changes step 3 to "if ``T >= q``, subtract ``q``", so the
 result lies in ``[0, q)``. The reference model has this as an option.
@@ -142,7 +143,11 @@ Engine phases
 
 An engine runs one phase for each command and holds its working polynomial
 in place between phases. With ``BUTTERFLIES = 2`` (``bru_pkg``), each
-transform stage but the inverse's last does two butterflies a cycle.
+transform stage but the inverse's last does two butterflies a cycle. This
+release implements only that value. Elaboration stops with a message for
+``BUTTERFLIES = 1``, because one butterfly could not take a key beat a
+cycle with two products each, nor emit the inverse's last stage on
+consecutive cycles, so its ports would behave differently.
 
 ============= ============================================================ ========
 phase         work                                                         cycles

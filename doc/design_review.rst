@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+statement of work and the plan, and again later from the requirements and
+the plan alone. Each finding below is a case worked through the plan that
+fails, with the fix that the specification now carries and the test or run
+that covers it. A row whose cover is "open" has no test yet and is listed as
+a miss in the README.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The inverse transform's last stage pairs ``j`` with ``j + 512``, which
+       share an accumulator bank (``j mod 4``). Streaming results as they
+       come doubles the stage and the step passes 7,600 cycles.
+     - high
+     - The last stage emits normal order, two a cycle, in two passes. The
+       accumulate writes an odd number of cycles after it reads.
+     - bank assertion in ``bru_acc``; ``FIGURE step_cycles`` of the tile
+       workload
+   * - 2
+     - A key row completes while all four serializers read in lockstep. With
+       a fabric round trip of 3 mod 4 cycles every row write meets a read,
+       and a single row register is overwritten by the next beat.
+     - high
+     - Two row registers; serializer reads win and a write slips one cycle.
+     - tile bench, key stream at four consecutive fabric latencies and with
+       random credit gaps
+   * - 3
+     - ``BUTTERFLIES = 1`` is accepted but cannot meet 7,600 cycles a step.
+     - medium
+     - This release sets 2. A one-butterfly build is a derivative with its
+       own goal.
+     - sign-off goal ``bench_step_cycles``
+   * - 4
+     - Credits and framing are lost across resets: a fabric whose
+       synchronizer releases a cycle later misses the first credit, and
+       ``rst_n`` alone in mid-step hands out old credits again.
+     - high
+     - ``rst_n`` is the slice reset shared with the fabric and partners;
+       credits start 16 cycles after the release; a beat without credit is
+       dropped and flagged; shift is entered and left under a joint reset.
+     - tile bench: partner release skewed by 0 to 3 cycles, ``rst_n`` alone
+       in mid-traffic, a beat without credit, an access in the first cycle
+       after each reset
+   * - 5
+     - A ciphertext can start before software has written ``q_h``, ``n`` and
+       the twiddles, and twiddle writes can meet the engines' reads.
+     - high
+     - Enable bit, reset to 0, holds ``ct_ready`` low; configuration and
+       twiddle writes while enabled are ignored and flagged; idle status;
+       ``n`` latched per ciphertext.
+     - tile bench: ciphertext offered before enable; writes while enabled
+   * - 6
+     - With ``scan_en`` held at 1, an ICG passes no edge in the timer, so the
+       flow repairs no hold on scan links behind clock gates.
+     - medium
+     - The flow's constraints leave ``scan_en`` free; only the sign-off shift
+       constraints hold it at 1.
+     - shift-mode hold at the fast corner in sign-off; scan shift simulation
+   * - 7
+     - A register behind a closed clock gate never sees its synchronous
+       reset, so an engine's phase register can hold an illegal code.
+     - medium
+     - The gate's enable is the functional enable OR the synchronized reset.
+     - four-state reset check; gate-level simulation from all ones
+   * - 8
+     - Two products of exactly ``q`` make an adder with one correction return
+       ``q`` for ``q + q``.
+     - medium
+     - Every modular adder handles sums up to ``2q`` and returns ``[0, q)``.
+     - engine and tile benches with every key coefficient equal to ``q``
+   * - 9
+     - The fakeram views' placeholder power is added to the specification's
+       RAM power, and the tile's drop budget is spent before any cell draws
+       current.
+     - high
+     - The flow and sign-off read copies of the RAM views without power
+       tables, made by ``scripts/strip_ram_power.py``.
+     - sign-off power and ir figures; own check of each RAM's power
+   * - 10
+     - Four key RAMs in a 160 um spine leave channels of about 10 um, which
+       get no taps.
+     - medium
+     - Spine about 195 um, outline 450 x 225 um in whole bump pitches;
+       channels beside macros at least 14 um or free of cells.
+     - floorplan check in CI; sign-off placement
+   * - 11
+     - The size check allows 1.5 times a planned size that is already twice
+       the estimate.
+     - medium
+     - No change to the limit. The outline is set from the synthesized area
+       at RTL freeze, and the README reports the counts against the
+       estimates.
+     - sign-off size check; README table
+   * - 12
+     - The twiddle RAM has no write mask, so writing one twiddle rewrites its
+       word.
+     - medium
+     - Twiddles are written a whole word at a time through lane staging; the
+       interface gives the outcome of a partial word.
+     - engine bench, partial and full twiddle words
+   * - 13
+     - A reduction written as ``m = 2^16 - T_low`` returns ``q`` for a zero
+       product.
+     - medium
+     - Each iteration takes ``m = (-T) mod 2^16``.
+     - model self-check; engine bench with zero operands
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 14
+     - Shift sign-off holds ``scan_en`` at 1, so a scan link between two
+       flops behind one ICG is timed in neither mode, and a hold miss on it
+       after routing or the ECO goes unseen.
+     - high
+     - Shift timing is also run with ``scan_en`` free on the extracted
+       layout, per level and flat, at both corners, and fails where a scan
+       flop has no clock or an SI pin has no hold check.
+     - open: the flat and shift timing scripts come with the first routed
+       layout
+   * - 15
+     - Clearing ``enable`` during a ciphertext either hangs the tile (no mask
+       beat is taken) or lets configuration change while it is in use.
+     - high
+     - ``enable`` is set-only and cleared only by ``rst_n``; configuration
+       writes are taken only while it is 0, when no ciphertext can be in
+       progress.
+     - tile bench: writing 0 to ``enable`` and configuration writes while
+       enabled
+   * - 16
+     - After reconfiguration the key buffer still holds a step of keys made
+       for the old modulus, and every later step uses the keys of the step
+       before.
+     - high
+     - Reconfiguration needs ``rst_n``, which empties the key buffer and
+       restarts the credits; the fabric restarts its stream at step 0.
+     - tile bench: ``rst_n`` alone in mid-traffic, then a correct ciphertext
+   * - 17
+     - ``rst_n`` alone while a register write's acknowledge is crossing
+       clears the core side, the requester still holds the request, and the
+       write is carried out again with the configuration at reset values.
+     - high
+     - ``rst_n`` is synchronized into ``clk_reg``. A request under way at a
+       core reset is acknowledged after the release without being carried
+       out and sets ``aborted``; new requests are taken only when both sides
+       are idle.
+     - tile bench: both resets and each alone, swept over every cycle of a
+       register transfer
