@@ -1,0 +1,205 @@
+# Quillback-BRU build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+include tools/tools.mk
+
+# Kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+SIGNOFF_HOME ?= /opt/signoff
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+
+# Standard cells of one corner in RVT and LVT; SLVT stays out
+cell_libs = $(foreach vt,RVT LVT,\
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+SLOW_CELL_LIBS := $(call cell_libs,SS)
+FAST_CELL_LIBS := $(call cell_libs,FF)
+
+# Cells that neither synthesis nor repair may choose: scan flops (swapped in by
+# the layout), flops without a scan twin, and the small drives that crowd the rows
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN* DFFL*
+
+# Build folder, a link to the cache that every checkout of this machine shares
+BUILD_CACHE ?= /var/cache/bru_build
+BUILD := build
+ENGINE_BUILD := $(BUILD)/bru_engine
+TILE_BUILD := $(BUILD)/bru_tile
+RAM_LIB_DIR := $(BUILD)/rams
+
+# RAM views without power tables
+RAMS := fakeregfile_128x64 fakeram_256x128 fakeram7_256x32 fakeram7_256x256
+RAM_LIBS := $(foreach ram,$(RAMS),$(RAM_LIB_DIR)/$(ram).lib)
+ENGINE_RAM_LIBS := $(RAM_LIB_DIR)/fakeregfile_128x64.lib $(RAM_LIB_DIR)/fakeram_256x128.lib
+TILE_RAM_LIBS := $(RAM_LIB_DIR)/fakeram7_256x32.lib $(RAM_LIB_DIR)/fakeram7_256x256.lib
+
+# RTL; the RAM and clock gate models in rtl/macros are never synthesized
+LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
+ENGINE_RTL ?= rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/engine/*.sv))
+TILE_RTL ?= rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/tile/*.sv))
+
+# Constraints
+ENGINE_SDC := constraints/bru_engine.sdc
+ENGINE_SHIFT_SDC := constraints/bru_engine_shift.sdc
+ENGINE_FLOW_SDC := constraints/bru_engine_flow.sdc
+TILE_SDC := constraints/bru_tile.sdc
+TILE_SHIFT_SDC := constraints/bru_tile_shift.sdc
+TILE_FLOW_SDC := constraints/bru_tile_flow.sdc
+
+ENGINE_FLOORPLAN_FLOW := $(addprefix flow/engine/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+ENGINE_PLACE_FLOW := $(addprefix flow/engine/,settings.tcl place.tcl scan_stitch.tcl)
+
+export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS
+export SLOW_CELL_LIBS FAST_CELL_LIBS TECH_LEF CELL_LEFS DONT_USE
+
+.PHONY: all synth-engine floorplan-engine place-engine equivalence-engine views-engine \
+	picture-engine check-floorplan-engine early-engine synth-tile ci-flow ci test clean-engine FORCE
+
+all: place-engine
+
+# Rewrite a stamp only when the content of its inputs or its settings change,
+# so that a stage is redone for a changed input and never for a date alone
+define content_stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' '$(2)'; sha256sum $(filter-out FORCE,$(1)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(BUILD):
+	@if [ ! -e $(BUILD) ]; then mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) $(BUILD); fi
+
+FORCE:
+
+# RAM views
+$(RAM_LIB_DIR)/stamp: FORCE scripts/strip_ram_power.py $(foreach ram,$(RAMS),$(LIB_DIR)/$(ram).lib) | $(BUILD)
+	$(call content_stamp,$^)
+
+$(RAM_LIBS) &: $(RAM_LIB_DIR)/stamp
+	python3 scripts/strip_ram_power.py --out $(RAM_LIB_DIR) $(foreach ram,$(RAMS),$(LIB_DIR)/$(ram).lib)
+
+# Engine synthesis
+$(ENGINE_BUILD)/stamps/synth: FORCE $(ENGINE_RTL) $(ENGINE_FLOW_SDC) tools/synth.tcl tools/tools.mk $(ENGINE_RAM_LIBS) | $(BUILD)
+	$(call content_stamp,$^,$(DONT_USE) $(SLOW_CELL_LIBS) $(THREADS) $(SYNTH_VERSION))
+
+$(ENGINE_BUILD)/1_synth/bru_engine.v: $(ENGINE_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(call synthesize,engine,$(@D),$(ENGINE_FLOW_SDC),$(ENGINE_RTL))
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
+
+synth-engine: $(ENGINE_BUILD)/1_synth/bru_engine.v
+
+# Engine floorplan, pins, power grid and scan swap
+$(ENGINE_BUILD)/stamps/floorplan: FORCE $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_FLOORPLAN_FLOW) $(ENGINE_FLOW_SDC) $(ENGINE_RAM_LIBS)
+	$(call content_stamp,$^,$(DONT_USE) $(FAST_CELL_LIBS) $(THREADS) $(PNR_VERSION))
+
+$(ENGINE_BUILD)/2_floorplan/bru_engine.odb: $(ENGINE_BUILD)/stamps/floorplan
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/engine/floorplan.tcl,$(@D)/floorplan.log)
+	$(call flow_log_check,$(@D)/floorplan.log)
+
+floorplan-engine: $(ENGINE_BUILD)/2_floorplan/bru_engine.odb check-floorplan-engine
+
+# Engine placement, scan stitch and repair
+$(ENGINE_BUILD)/stamps/place: FORCE $(ENGINE_BUILD)/2_floorplan/bru_engine.odb $(ENGINE_PLACE_FLOW) $(ENGINE_FLOW_SDC)
+	$(call content_stamp,$(ENGINE_BUILD)/2_floorplan/bru_engine.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(PNR_VERSION))
+
+$(ENGINE_BUILD)/3_place/bru_engine.odb: $(ENGINE_BUILD)/stamps/place
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/engine/place.tcl,$(@D)/place.log)
+	$(call flow_log_check,$(@D)/place.log)
+	@cat $(@D)/place.figures
+
+place-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
+	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
+	  --def $(ENGINE_BUILD)/3_place/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures \
+	  --chains $(ENGINE_BUILD)/3_place/bru_engine.v
+
+# Floorplan and scan targets, on the floorplan's DEF
+check-floorplan-engine: $(ENGINE_BUILD)/2_floorplan/bru_engine.odb
+	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
+	  --def $(ENGINE_BUILD)/2_floorplan/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures
+
+# Equivalence of the placed netlist with the RTL
+$(ENGINE_BUILD)/stamps/equivalence: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_RTL) $(EQUIVALENCE_FILES) tools/tools.mk
+	$(call content_stamp,$(ENGINE_BUILD)/3_place/bru_engine.v $(filter-out %.odb,$^),$(SYNTH_VERSION) $(EQUIVALENCE_VERSION))
+
+$(ENGINE_BUILD)/equivalence/pass: $(ENGINE_BUILD)/stamps/equivalence
+	@rm -rf $(@D) && mkdir -p $(@D)/in
+	$(call equivalence_reference,bru_engine,$(@D)/in/reference.v,$(ENGINE_RTL),scan_out,$(SLOW_CELL_LIBS) $(ENGINE_RAM_LIBS))
+	$(call equivalence_job,$(@D),$(ENGINE_BUILD)/3_place/bru_engine.v,scan_out,$(ENGINE_BUILD)/1_synth/stages,$(SLOW_CELL_LIBS) $(ENGINE_RAM_LIBS))
+	$(call equivalence_check,$(@D))
+	@touch $@
+
+equivalence-engine: $(ENGINE_BUILD)/equivalence/pass
+
+# Timing views and abstract for the tile, one session a corner, from the flow's
+# constraints without their drivers
+VIEW_CORNERS := ss:SS tt:TT ff:FF
+ENGINE_VIEWS := $(ENGINE_BUILD)/views/bru_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_BUILD)/views/bru_engine_$(word 1,$(subst :, ,$(corner))).lib)
+
+$(ENGINE_BUILD)/stamps/views: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_FLOW_SDC) flow/engine/views.tcl flow/engine/settings.tcl
+	$(call content_stamp,$(ENGINE_BUILD)/3_place/bru_engine.def $(filter-out %.odb,$^),$(PNR_VERSION))
+
+$(ENGINE_VIEWS) &: $(ENGINE_BUILD)/stamps/views
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $(ENGINE_FLOW_SDC) > $(@D)/bru_engine_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) VIEW_CELL_LIBS="$(call cell_libs,$(word 2,$(subst :, ,$(corner))))" \
+	  $(call place_and_route,flow/engine/views.tcl,$(@D)/views_$(word 1,$(subst :, ,$(corner))).log);)
+
+views-engine: $(ENGINE_VIEWS)
+
+# Layout picture
+$(ENGINE_BUILD)/stamps/picture: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb flow/engine/picture.tcl
+	$(call content_stamp,$(ENGINE_BUILD)/3_place/bru_engine.def $(filter-out %.odb,$^))
+
+doc/images/bru_engine_placed.png: $(ENGINE_BUILD)/stamps/picture
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(ENGINE_BUILD)/3_place/bru_engine.def PICTURE_OUT=$@ \
+	  $(call picture,flow/engine/picture.tcl,$(ENGINE_BUILD)/3_place/picture.log)
+
+picture-engine: doc/images/bru_engine_placed.png
+
+# Sign-off's early checks on the placed engine
+early-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
+	signoff run signoff/bru_engine.toml --early $(ENGINE_BUILD)/3_place/bru_engine.def
+
+# Tile synthesis with each engine as a macro of its slow view, or a black box
+# of its RTL ports while the engine has no view yet
+TILE_BOX_LIBS := $(wildcard $(ENGINE_BUILD)/views/bru_engine_ss.lib)
+TILE_SYNTH_RTL := $(TILE_RTL) $(if $(TILE_BOX_LIBS),,rtl/engine/bru_engine.sv)
+
+$(TILE_BUILD)/stamps/synth: FORCE $(TILE_SYNTH_RTL) $(TILE_FLOW_SDC) tools/synth.tcl tools/tools.mk $(TILE_RAM_LIBS) $(TILE_BOX_LIBS) | $(BUILD)
+	$(call content_stamp,$^,$(DONT_USE) $(SLOW_CELL_LIBS) $(THREADS) $(SYNTH_VERSION))
+
+$(TILE_BUILD)/1_synth/bru_tile.v: $(TILE_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(call synthesize,tile,$(@D),$(TILE_FLOW_SDC),$(TILE_SYNTH_RTL),$(TILE_BOX_LIBS))
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
+
+synth-tile: $(TILE_BUILD)/1_synth/bru_tile.v
+
+# What CI runs: the engine through placement, its checks, and equivalence
+ci-flow: place-engine check-floorplan-engine equivalence-engine
+
+# Everything of the above that a landing must pass
+ci: test ci-flow early-engine
+
+# Tests of the project's own scripts
+test:
+	python3 -m unittest tests.test_check_floorplan
+
+clean-engine:
+	rm -rf $(ENGINE_BUILD)
+
+# The tile's floorplan and placement
+-include flow/tile/tile.mk
