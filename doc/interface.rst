@@ -56,8 +56,10 @@ credit, at most one a cycle. The buffer holds 4,096 beats, one step.
 * A beat that arrives while the fabric holds no credit (more beats than
   credits so far) is dropped and sets the error bit ``key_overrun``. The
   credit count is unchanged.
-* Beats arriving while ``rst_n`` is asserted or in the 16 cycles that follow
-  are dropped the same way.
+* Beats arriving while the tile's synchronized reset is asserted (while
+  ``rst_n`` is low and for up to 3 cycles after it rises) are dropped
+  without a flag, because the error bits are held in reset. Beats in the 16
+  cycles after that are dropped and set ``key_overrun``.
 * The fabric may send a beat in any cycle after it receives the credit,
   including the next cycle, and with any gap.
 

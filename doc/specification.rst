@@ -285,8 +285,9 @@ Asserted alone, it:
 * clears the enable bit, the configuration registers, the error bits, the
   sequencer, the ports' buffers and the key buffer's accounting;
 * holds ``ct_ready``, ``res_valid`` and ``key_credit`` low;
-* leaves the RAM contents as they were. The twiddle tables must be written
-  again before the enable bit is set;
+* leaves the RAM contents as they were. The tile keeps no record of whether
+  a table was written whole before the reset, so you write both twiddle
+  tables again before you set the enable bit;
 * ends a register request that was under way: the request is acknowledged
   after the core leaves reset, without being carried out, and the port's
   abort bit is set. Requests made while the core is in reset wait.
