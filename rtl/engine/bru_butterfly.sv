@@ -17,11 +17,22 @@ module bru_butterfly (
 );
 
   // Match the latency of bru_mont_mul
-  localparam int MUL_STAGES = 4;
+  localparam int MUL_STAGES = 6;
 
   logic [31:0] q;
 
   assign q = {q_high, 16'h0001};
+
+  // Copy the phase flags into the butterfly. They hold still through a phase,
+  // and the copies, a cycle behind the control, keep their decode and fan-out
+  // off the adder paths.
+  logic forward;
+  logic inverse;
+
+  always_ff @(posedge clk) begin
+    forward <= cooley_tukey;
+    inverse <= gentleman_sande;
+  end
 
   // Track the operands through the multiplier
   logic                  multiply_valid;
@@ -70,30 +81,41 @@ module bru_butterfly (
     .gated_clk(output_clk)
   );
 
-  // One adder and one subtractor serve both ends, because a stage uses
-  // either the Gentleman-Sande inputs or the Cooley-Tukey outputs, never both
+  // Give each end its own adder and subtractor, so that no select on the
+  // phase sits in front of them
   logic [31:0]                 side_first;
   logic [MUL_STAGES-1:0][31:0] side_line;
-  logic [31:0]                 add_left;
-  logic [31:0]                 add_right;
-  logic [31:0]                 sum;
-  logic [31:0]                 difference;
+  logic [31:0]                 input_sum;
+  logic [31:0]                 input_difference;
+  logic [31:0]                 output_sum;
+  logic [31:0]                 output_difference;
 
-  assign add_left = cooley_tukey ? side_line[MUL_STAGES-1] : x;
-  assign add_right = cooley_tukey ? product : y;
-
-  bru_mod_add u_add (
-    .a  (add_left),
-    .b  (add_right),
+  bru_mod_add u_input_add (
+    .a  (x),
+    .b  (y),
     .q  (q),
-    .sum(sum)
+    .sum(input_sum)
   );
 
-  bru_mod_sub u_sub (
-    .a         (add_left),
-    .b         (add_right),
+  bru_mod_sub u_input_sub (
+    .a         (x),
+    .b         (y),
     .q         (q),
-    .difference(difference)
+    .difference(input_difference)
+  );
+
+  bru_mod_add u_output_add (
+    .a  (side_line[MUL_STAGES-1]),
+    .b  (product),
+    .q  (q),
+    .sum(output_sum)
+  );
+
+  bru_mod_sub u_output_sub (
+    .a         (side_line[MUL_STAGES-1]),
+    .b         (product),
+    .q         (q),
+    .difference(output_difference)
   );
 
   // Load the multiplier operands and the value that waits beside them
@@ -102,15 +124,15 @@ module bru_butterfly (
 
   always_ff @(posedge operand_clk) begin
     multiplier_a <= w;
-    if (!gentleman_sande) begin
+    if (!inverse) begin
       multiplier_b <= y;
       side_first <= x;
     end else if (multiply_sum) begin
-      multiplier_b <= sum;
-      side_first <= sum;
+      multiplier_b <= input_sum;
+      side_first <= input_sum;
     end else begin
-      multiplier_b <= difference;
-      side_first <= sum;
+      multiplier_b <= input_difference;
+      side_first <= input_sum;
     end
   end
 
@@ -131,9 +153,9 @@ module bru_butterfly (
 
   // Add and subtract after the multiply, or pass the sum and the product
   always_ff @(posedge output_clk) begin
-    if (cooley_tukey) begin
-      out_even <= sum;
-      out_odd <= difference;
+    if (forward) begin
+      out_even <= output_sum;
+      out_odd <= output_difference;
     end else begin
       out_even <= side_line[MUL_STAGES-1];
       out_odd <= product;

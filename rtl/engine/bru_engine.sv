@@ -23,12 +23,12 @@ module bru_engine (
   import bru_pkg::*;
 
   // Cycles from a read at the RAM pins: bank registers, operands, butterfly
-  // inputs, four multiplier stages, then the butterfly outputs at the write
+  // inputs, six multiplier stages, then the butterfly outputs at the write
   localparam int BANKS = 4;
   localparam int OPERAND_DELAY = 2;
   localparam int BUTTERFLY_DELAY = 3;
-  localparam int PRODUCT_DELAY = 8;
-  localparam int READ_TO_WRITE = 9;
+  localparam int PRODUCT_DELAY = 10;
+  localparam int READ_TO_WRITE = 11;
 
   // Refuse one butterfly. The pointwise rate of one key beat a cycle and the
   // streamed last inverse stage both need two multipliers.

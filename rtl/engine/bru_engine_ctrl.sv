@@ -1,7 +1,7 @@
 // Engine phase control
 module bru_engine_ctrl #(
-  parameter int PRODUCT_DELAY = 8,
-  parameter int READ_TO_WRITE = 9
+  parameter int PRODUCT_DELAY = 10,
+  parameter int READ_TO_WRITE = 11
 ) (
   input  logic                   clk,
   input  logic                   reset,

@@ -3,8 +3,10 @@
 
 module bru_mont_mul_tb;
 
-  localparam int LATENCY = 4;
+  localparam int LATENCY = 6;
   localparam int RANDOM_PRODUCTS = 20000;
+  localparam int DIGIT_PRODUCTS = 2000;
+  localparam int MODULUS_DRAWS = 2000;
 
   logic        clk;
   logic        reset;
@@ -102,7 +104,38 @@ module bru_mont_mul_tb;
     a = 32'hDEAD_BEEF;
   endtask
 
-  task automatic run_modulus(logic [15:0] high);
+  // Booth windows of q_high that a modulus has shown to the reductions, by
+  // digit. Digit 0 takes a 0 below q_high, and digit 7 has bit 15 set in
+  // every q_high, so half of their windows can't occur.
+  bit [7:0][7:0] windows_seen;
+  int            windows_missing;
+
+  function automatic logic [2:0] window_of(logic [15:0] high, int digit);
+    logic [16:0] padded;
+    padded = {high, 1'b0};
+    return padded[2*digit +: 3];
+  endfunction
+
+  function automatic int windows_new(logic [15:0] high);
+    int count;
+    count = 0;
+    for (int digit = 0; digit < 8; digit++) begin
+      if (!windows_seen[digit][window_of(high, digit)]) count++;
+    end
+    return count;
+  endfunction
+
+  task automatic mark_windows(logic [15:0] high);
+    for (int digit = 0; digit < 8; digit++) begin
+      if (!windows_seen[digit][window_of(high, digit)]) begin
+        windows_seen[digit][window_of(high, digit)] = 1'b1;
+        windows_missing--;
+      end
+    end
+  endtask
+
+  task automatic run_modulus(logic [15:0] high, int products);
+    mark_windows(high);
     @(negedge clk);
     q_high = high;
     q = {32'd0, high, 16'h0001};
@@ -123,7 +156,7 @@ module bru_mont_mul_tb;
     drive((64'd1 << 32) % q, q - 1);
 
     // Random operands, with gaps in the valid stream
-    for (int i = 0; i < RANDOM_PRODUCTS; i++) begin
+    for (int i = 0; i < products; i++) begin
       longint unsigned x;
       longint unsigned y;
       x = {$urandom, $urandom} % (q + 1);
@@ -137,9 +170,19 @@ module bru_mont_mul_tb;
     repeat (LATENCY + 2) @(negedge clk);
   endtask
 
+  int moduli;
+
   initial begin
     errors = 0;
     checked = 0;
+    moduli = 4;
+    windows_missing = 0;
+    for (int digit = 0; digit < 8; digit++) begin
+      for (int window = 0; window < 8; window++) begin
+        windows_seen[digit][window] = (digit == 0 && window[0]) || (digit == 7 && !window[2]);
+        if (!windows_seen[digit][window]) windows_missing++;
+      end
+    end
     valid = 1'b0;
     a = '0;
     b = '0;
@@ -149,10 +192,25 @@ module bru_mont_mul_tb;
     repeat (4) @(negedge clk);
     reset = 1'b0;
 
-    run_modulus(16'h8013);
-    run_modulus(16'hFFF0);
-    run_modulus(16'hC2A1);
-    run_modulus(16'hFFFE);
+    run_modulus(16'h8013, RANDOM_PRODUCTS);
+    run_modulus(16'hFFF0, RANDOM_PRODUCTS);
+    run_modulus(16'hC2A1, RANDOM_PRODUCTS);
+    run_modulus(16'hFFFE, RANDOM_PRODUCTS);
+
+    // Draw further moduli until every digit of q_high has shown the
+    // reductions each window it can take
+    for (int i = 0; i < MODULUS_DRAWS && windows_missing > 0; i++) begin
+      logic [15:0] high;
+      high = 16'($urandom_range(16'hFFFE, 16'h8000));
+      if (windows_new(high) > 0) begin
+        moduli++;
+        run_modulus(high, DIGIT_PRODUCTS);
+      end
+    end
+    $display("bru_mont_mul_tb: %0d moduli in all, %0d Booth windows of q_high not reached", moduli, windows_missing);
+    if (windows_missing != 0) begin
+      errors++;
+    end
 
     if (expected.size() != 0) begin
       errors++;

@@ -11,6 +11,7 @@ here=tests/unit/engine
 rtl=(rtl/bru_pkg.sv rtl/lib/bru_clock_gate.sv rtl/lib/bru_mod_add.sv rtl/lib/bru_mod_sub.sv
      rtl/lib/bru_ram_bank.sv rtl/lib/bru_ram_twiddle.sv rtl/macros/ICGx1_ASAP7_75t_R.sv
      rtl/macros/fakeregfile_128x64.sv rtl/macros/fakeram_256x128.sv
+     rtl/engine/bru_booth_recode.sv rtl/engine/bru_booth_rows.sv rtl/engine/bru_csa_tree.sv
      rtl/engine/bru_mont_mul.sv rtl/engine/bru_butterfly.sv rtl/engine/bru_ntt_agu.sv
      rtl/engine/bru_twiddle.sv rtl/engine/bru_engine_ctrl.sv rtl/engine/bru_engine.sv)
 passed=0
@@ -42,6 +43,7 @@ build_bench() {
 
 # Multiplier against the definition of mont
 if build_bench mont bru_mont_mul_tb rtl/lib/bru_clock_gate.sv rtl/macros/ICGx1_ASAP7_75t_R.sv \
+     rtl/engine/bru_booth_recode.sv rtl/engine/bru_booth_rows.sv rtl/engine/bru_csa_tree.sv \
      rtl/engine/bru_mont_mul.sv "$here/bru_mont_mul_tb.sv"; then
   echo "run.sh: running mont"
   "$build/mont/mont" > "$build/mont.log" 2>&1 && grep -q '^1 passed, 0 failed' "$build/mont.log"
