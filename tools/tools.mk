@@ -6,8 +6,14 @@ PNR_TOOL := laypnr
 EQUIVALENCE_TOOL := eqcheck
 PICTURE_TOOL := openroad
 
-# Every run gets the same pinned thread count
+# Every run gets the same pinned thread count; detailed routing may take more
+# on an idle machine (make ROUTE_THREADS=8)
 THREADS ?= 4
+ROUTE_THREADS ?= $(THREADS)
+
+# The router's tree builder takes a bound on skew that OpenROAD's lacks; the
+# clock tree stage adds this option with the bound from its settings
+PNR_SKEW_OPTION := -max_skew
 
 # Tool versions, which the stages' stamps hold so that a new tool redoes its steps
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
