@@ -57,12 +57,23 @@ TILE_FLOW_SDC := constraints/bru_tile_flow.sdc
 
 ENGINE_FLOORPLAN_FLOW := $(addprefix flow/engine/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 ENGINE_PLACE_FLOW := $(addprefix flow/engine/,settings.tcl place.tcl scan_stitch.tcl)
+ENGINE_CTS_FLOW := $(addprefix flow/engine/,settings.tcl cts.tcl)
+ENGINE_ROUTE_FLOW := $(addprefix flow/engine/,settings.tcl route.tcl)
+ENGINE_FINISH_FLOW := $(addprefix flow/engine/,settings.tcl finish.tcl)
 
-export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS
+# Layouts of the kit's cells and abstracts of the engine's RAMs for the GDS;
+# the RAMs have no layout of their own and stay empty cells
+CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+ENGINE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS ROUTE_THREADS PNR_SKEW_OPTION
 export SLOW_CELL_LIBS FAST_CELL_LIBS TECH_LEF CELL_LEFS DONT_USE
 
-.PHONY: all synth-engine floorplan-engine place-engine equivalence-engine views-engine \
-	picture-engine check-floorplan-engine early-engine synth-tile ci-flow ci test clean-engine FORCE
+.PHONY: all synth-engine floorplan-engine place-engine cts-engine route-engine finish-engine \
+	gds-engine equivalence-engine views-engine signoff-engine \
+	picture-engine check-floorplan-engine early-engine synth-tile ci-flow ci test clean-engine \
+	function-engine model-check FORCE
 
 all: place-engine
 
@@ -123,6 +134,55 @@ place-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
 	  --def $(ENGINE_BUILD)/3_place/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures \
 	  --chains $(ENGINE_BUILD)/3_place/bru_engine.v
 
+# Engine clock tree and its repair
+$(ENGINE_BUILD)/stamps/cts: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_CTS_FLOW) $(ENGINE_FLOW_SDC)
+	$(call content_stamp,$(ENGINE_BUILD)/3_place/bru_engine.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(PNR_VERSION))
+
+$(ENGINE_BUILD)/4_cts/bru_engine.odb: $(ENGINE_BUILD)/stamps/cts
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/engine/cts.tcl,$(@D)/cts.log)
+	$(call flow_log_check,$(@D)/cts.log)
+	@grep -E "^cts\.tcl:" $(@D)/cts.log
+	@cat $(@D)/cts.figures
+
+cts-engine: $(ENGINE_BUILD)/4_cts/bru_engine.odb
+
+# Engine global and detailed routing, fill and repair on the global routes
+$(ENGINE_BUILD)/stamps/route: FORCE $(ENGINE_BUILD)/4_cts/bru_engine.odb $(ENGINE_ROUTE_FLOW) $(ENGINE_FLOW_SDC)
+	$(call content_stamp,$(ENGINE_BUILD)/4_cts/bru_engine.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(ROUTE_THREADS) $(PNR_VERSION))
+
+$(ENGINE_BUILD)/5_route/bru_engine.odb: $(ENGINE_BUILD)/stamps/route
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/engine/route.tcl,$(@D)/route.log)
+	$(call flow_log_check,$(@D)/route.log)
+	@grep -E "^route\.tcl:" $(@D)/route.log
+	@cat $(@D)/global.figures $(@D)/route.figures
+
+route-engine: $(ENGINE_BUILD)/5_route/bru_engine.odb
+
+# Engine final database, DEF, netlist, parasitics and constraints
+$(ENGINE_BUILD)/stamps/finish: FORCE $(ENGINE_BUILD)/5_route/bru_engine.odb $(ENGINE_FINISH_FLOW) $(ENGINE_FLOW_SDC)
+	$(call content_stamp,$(ENGINE_BUILD)/5_route/bru_engine.def $(filter-out %.odb,$^),$(THREADS) $(PNR_VERSION))
+
+$(ENGINE_BUILD)/6_final/bru_engine.odb: $(ENGINE_BUILD)/stamps/finish
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/engine/finish.tcl,$(@D)/finish.log)
+	$(call flow_log_check,$(@D)/finish.log)
+	@cat $(@D)/final.figures
+
+finish-engine: $(ENGINE_BUILD)/6_final/bru_engine.odb
+
+# Engine GDS: the final DEF streamed with the kit's cell layouts
+$(ENGINE_BUILD)/stamps/gds: FORCE $(ENGINE_BUILD)/6_final/bru_engine.odb scripts/merge_gds.py $(KLAYOUT_TECH) $(CELL_GDS)
+	$(call content_stamp,$(ENGINE_BUILD)/6_final/bru_engine.def $(filter-out %.odb,$^))
+
+$(ENGINE_BUILD)/6_final/bru_engine.gds: $(ENGINE_BUILD)/stamps/gds
+	python3 scripts/merge_gds.py --def $(ENGINE_BUILD)/6_final/bru_engine.def --top bru_engine \
+	  --technology $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(ENGINE_RAM_LEFS) \
+	  --gds $(CELL_GDS) --allow-empty 'fake.*' --out $@
+
+gds-engine: $(ENGINE_BUILD)/6_final/bru_engine.gds
+
 # Floorplan and scan targets, on the floorplan's DEF
 check-floorplan-engine: $(ENGINE_BUILD)/2_floorplan/bru_engine.odb
 	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
@@ -146,8 +206,8 @@ equivalence-engine: $(ENGINE_BUILD)/equivalence/pass
 VIEW_CORNERS := ss:SS tt:TT ff:FF
 ENGINE_VIEWS := $(ENGINE_BUILD)/views/bru_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_BUILD)/views/bru_engine_$(word 1,$(subst :, ,$(corner))).lib)
 
-$(ENGINE_BUILD)/stamps/views: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_FLOW_SDC) flow/engine/views.tcl flow/engine/settings.tcl
-	$(call content_stamp,$(ENGINE_BUILD)/3_place/bru_engine.def $(filter-out %.odb,$^),$(PNR_VERSION))
+$(ENGINE_BUILD)/stamps/views: FORCE $(ENGINE_BUILD)/6_final/bru_engine.odb $(ENGINE_FLOW_SDC) flow/engine/views.tcl flow/engine/settings.tcl
+	$(call content_stamp,$(ENGINE_BUILD)/6_final/bru_engine.def $(ENGINE_BUILD)/6_final/bru_engine.spef $(filter-out %.odb,$^),$(PNR_VERSION))
 
 $(ENGINE_VIEWS) &: $(ENGINE_BUILD)/stamps/views
 	@mkdir -p $(@D)
@@ -155,6 +215,7 @@ $(ENGINE_VIEWS) &: $(ENGINE_BUILD)/stamps/views
 	$(foreach corner,$(VIEW_CORNERS),\
 	  VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) VIEW_CELL_LIBS="$(call cell_libs,$(word 2,$(subst :, ,$(corner))))" \
 	  $(call place_and_route,flow/engine/views.tcl,$(@D)/views_$(word 1,$(subst :, ,$(corner))).log);)
+	@grep -h "^views\.tcl:" $(@D)/views_*.log
 
 views-engine: $(ENGINE_VIEWS)
 
@@ -168,6 +229,12 @@ doc/images/bru_engine_placed.png: $(ENGINE_BUILD)/stamps/picture
 	  $(call picture,flow/engine/picture.tcl,$(ENGINE_BUILD)/3_place/picture.log)
 
 picture-engine: doc/images/bru_engine_placed.png
+
+# Sign-off of the routed engine, every check; a whole run takes a while
+SIGNOFF_JOBS ?= $(THREADS)
+
+signoff-engine: $(ENGINE_BUILD)/6_final/bru_engine.gds $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_RAM_LIBS)
+	signoff run signoff/bru_engine.toml -j $(SIGNOFF_JOBS)
 
 # Sign-off's early checks on the placed engine
 early-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
@@ -191,8 +258,17 @@ synth-tile: $(TILE_BUILD)/1_synth/bru_tile.v
 # What CI runs: the engine through placement, its checks, and equivalence
 ci-flow: place-engine check-floorplan-engine equivalence-engine
 
+# Sign-off's checks of the RTL and its bench, and the bench's mutants
+function-engine:
+	signoff run signoff/bru_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bru_engine.function
+
 # Everything of the above that a landing must pass
-ci: test ci-flow early-engine
+ci: test model-check function-engine ci-flow early-engine
+
+# Reference model self-checks and the engine's unit benches
+model-check:
+	python3 model/test_model.py
+	bash tests/unit/engine/run.sh
 
 # Tests of the project's own scripts
 test:

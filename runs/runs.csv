@@ -1,3 +1,8 @@
 date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_area_um2
 2026-12-25,bru_tile,place,runs/2026-12-25-tile-place.rst,47.8,0.0,-5.0,,,4844.6
 2026-12-25,bru_engine,place,runs/2026-12-25-engine-place.rst,43.2,0.0,-5.4,0.0996,,3060.7
+2026-12-25,bru_engine,cts,runs/2026-12-25-engine-route.rst,21.1,0.0,10.0,,,3164.9
+2026-12-25,bru_engine,route,runs/2026-12-25-engine-route.rst,26.9,0.0,11.1,0,1517,3205.1
+2026-12-25,bru_engine,global_route,runs/2026-12-25-engine-route.rst,10.4,0.0,11.9,0,,3205.1
+2026-12-25,bru_engine,route,runs/2026-12-25-engine-route.rst,27.6,0.0,11.5,0,0,3205.1
+2026-12-25,bru_engine,signoff,runs/2026-12-25-engine-route.rst,35.3,0.0,10.8,0,0,3205.1

@@ -76,6 +76,43 @@ set scan_map {
 # Placement
 set placement_density 0.60
 
+# Clock tree
+# The tree is built from RVT buffers. Its skew is bounded, because the tree
+# builder otherwise spends skew on setup.
+set clock_port clk
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_max_skew 25
+
+# RAM clocks
+# Each RAM is clocked up to 25 ps ahead of the registers' mean at the fast
+# corner, as far as the tree's root allows, because its inputs need 50 ps of
+# hold and its outputs have time to spare.
+set ram_clock_buffer BUFx12f_ASAP7_75t_R
+set ram_tap_buffer BUFx6f_ASAP7_75t_R
+set ram_clock_lead 25
+
+# Repair
+# Hold is repaired 10 ps past the constraints' 8 ps of uncertainty, because
+# hold inside the block reads 4 to 6 ps worse in flat timing of the tile.
+set hold_margin 10
+
+# Routing
+# Global routing keeps a quarter of each layer's tracks in hand for the
+# detailed router. Detailed routing stays on the signal layers, M2 to M6, and
+# may take more threads than the other stages.
+set routing_adjustment 0.25
+set bottom_routing_layer M2
+set top_routing_layer M6
+set route_threads $::env(ROUTE_THREADS)
+set ram_pin_cut_layer V4
+set ram_pin_keepout_inside 0.1
+set ram_pin_keepout_outside 0.048
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Read the libraries of both corners, standard cells first for the units
 proc read_libraries {} {
   global corners corner_libs ram_lib_dir rams
@@ -102,11 +139,15 @@ proc read_lefs {} {
   }
 }
 
-# Set the wire values and the constraints that every stage times against
+# Set the wire values and the constraints that every stage times against.
+# Clock wires are estimated with M5's values, the middle of the layers that
+# the tree routes on, because the platform's clock value has nearly three
+# times M5's resistance.
 proc read_constraints {} {
-  global platform_dir flow_sdc dont_use
+  global platform_dir flow_sdc dont_use clock_wire_layer
   read_sdc $flow_sdc
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
 }
 
@@ -130,4 +171,58 @@ proc check_supplies {} {
     error "[llength $open] supply pins off their nets, the first [lindex $open 0]"
   }
   puts "settings.tcl: every supply pin is on its net"
+}
+
+# Write the clock latency and skew at each corner
+proc report_clock_tree {file} {
+  global corners clock_port
+  set report [open $file w]
+  foreach corner $corners {
+    puts $report [format "%s: mean clock arrival at the registers %.1f ps" $corner [mean_clock_arrival $clock_port $corner]]
+    foreach command [list "report_clock_latency -scenes $corner -digits 1" \
+        "report_clock_skew -scenes $corner -digits 1" "report_clock_skew -hold -scenes $corner -digits 1"] {
+      with_output_to_variable text $command
+      puts $report $text
+    }
+  }
+  close $report
+}
+
+# Write a stage's timing reports and figures: cells without taps and fillers,
+# utilization, and setup and hold at both corners
+proc report_stage_figures {out stage} {
+  global corners tap_cell
+  report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout cap slew} \
+    -digits 1 > $out/setup_ss.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $out/hold_ff.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && [$master getName] ne $tap_cell} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  set figures [open $out/$stage.figures w]
+  puts $figures "cells $cells"
+  puts $figures "cell_area_um2 $cell_area"
+  puts $figures "utilization [expr {($cell_area + $macro_area) / $core_area}]"
+  foreach corner $corners {
+    puts $figures "setup_wns_${corner}_ps [sta::worst_slack -max -scene $corner]"
+    puts $figures "setup_tns_${corner}_ps [sta::total_negative_slack -max -scene $corner]"
+    puts $figures "hold_wns_${corner}_ps [sta::worst_slack -min -scene $corner]"
+    puts $figures "hold_tns_${corner}_ps [sta::total_negative_slack -min -scene $corner]"
+  }
+  close $figures
+  report_design_area
 }
