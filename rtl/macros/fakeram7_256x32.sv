@@ -10,15 +10,17 @@ module fakeram7_256x32 (
 
   logic [31:0] mem [256];
 
-  // Read data is unknown after a write or a cycle without access
+  // Read data after a write or a cycle without a read is undefined in the
+  // macro; the model inverts it, so that a design that used it fails in
+  // two-state simulation too, where an X may read as anything.
   always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       mem[addr_in] <= wd_in;
-      rd_out <= 'x;
+      rd_out <= ~rd_out;
     end else if (ce_in) begin
       rd_out <= mem[addr_in];
     end else begin
-      rd_out <= 'x;
+      rd_out <= ~rd_out;
     end
   end
 

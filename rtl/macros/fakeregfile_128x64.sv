@@ -13,12 +13,14 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [128];
 
-  // Read the old word on a collision; read data is unknown after a cycle without a read
+  // Read the old word on a collision. Read data after a cycle without a read
+  // is undefined in the macro; the model inverts it, so that a design that
+  // used it fails in two-state simulation too, where an X may read as anything.
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
     end else begin
-      rdata_out <= 'x;
+      rdata_out <= ~rdata_out;
     end
   end
 
