@@ -29,8 +29,8 @@ FAST_CELL_LIBS := $(call cell_libs,FF)
 # the layout), flops without a scan twin, and the small drives that crowd the rows
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFASRHQN* DFFL*
 
-# Build folder, a link to the cache that every checkout of this machine shares
-BUILD_CACHE ?= /var/cache/bru_build
+# Build folder; a working checkout may make it a link to a cache folder by
+# hand, while a fresh checkout gets a plain, empty folder
 BUILD := build
 ENGINE_BUILD := $(BUILD)/bru_engine
 TILE_BUILD := $(BUILD)/bru_tile
@@ -73,7 +73,7 @@ export SLOW_CELL_LIBS FAST_CELL_LIBS TECH_LEF CELL_LEFS DONT_USE
 .PHONY: all synth-engine floorplan-engine place-engine cts-engine route-engine finish-engine \
 	gds-engine equivalence-engine views-engine signoff-engine \
 	picture-engine check-floorplan-engine early-engine synth-tile ci-flow ci test clean-engine \
-	function-engine model-check FORCE
+	function-engine function-tile early-tile-synth model-check FORCE
 
 all: place-engine
 
@@ -86,7 +86,7 @@ define content_stamp
 endef
 
 $(BUILD):
-	@if [ ! -e $(BUILD) ]; then mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) $(BUILD); fi
+	mkdir -p $(BUILD)
 
 FORCE:
 
@@ -262,8 +262,16 @@ ci-flow: place-engine check-floorplan-engine equivalence-engine
 function-engine:
 	signoff run signoff/bru_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bru_engine.function
 
+function-tile:
+	signoff run signoff/bru_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bru_tile.function
+
+# The tile's constraints on its synthesized netlist, with the engines as black
+# boxes of their RTL ports when no engine views exist yet
+early-tile-synth: $(TILE_BUILD)/1_synth/bru_tile.v
+	signoff run signoff/bru_tile.toml --early $(TILE_BUILD)/1_synth/bru_tile.v --out $(BUILD)/signoff/bru_tile.early_synth
+
 # Everything of the above that a landing must pass
-ci: test model-check function-engine ci-flow early-engine
+ci: test model-check function-engine function-tile ci-flow early-engine early-tile-synth
 
 # Reference model self-checks and the engine's unit benches
 model-check:
