@@ -73,7 +73,7 @@ export SLOW_CELL_LIBS FAST_CELL_LIBS TECH_LEF CELL_LEFS DONT_USE
 .PHONY: all synth-engine floorplan-engine place-engine cts-engine route-engine finish-engine \
 	gds-engine equivalence-engine views-engine signoff-engine \
 	picture-engine check-floorplan-engine early-engine synth-tile ci-flow ci test clean-engine \
-	function-engine function-tile early-tile-synth model-check FORCE
+	function-engine function-tile early-tile-synth model-check ci-checks FORCE
 
 all: place-engine
 
@@ -270,8 +270,14 @@ function-tile:
 early-tile-synth: $(TILE_BUILD)/1_synth/bru_tile.v
 	signoff run signoff/bru_tile.toml --early $(TILE_BUILD)/1_synth/bru_tile.v --out $(BUILD)/signoff/bru_tile.early_synth
 
-# Everything of the above that a landing must pass
+# The project's own checks that need no tile layout, and their bad inputs
+ci-checks: check-slvt-engine check-step-loop check-x-engine check-x-tile check-x-engine-netlist \
+	check-scan-engine test-check-scripts test-step-loop test-x test-scan
+
+# Everything of the above that a landing must pass; the own checks run in a
+# second make, which finds the netlists that the flow has just written
 ci: test model-check function-engine function-tile ci-flow early-engine early-tile-synth
+	$(MAKE) ci-checks
 
 # Reference model self-checks and the engine's unit benches
 model-check:
@@ -287,3 +293,6 @@ clean-engine:
 
 # The tile's floorplan and placement
 -include flow/tile/tile.mk
+
+# The project's own checks
+include scripts/checks.mk

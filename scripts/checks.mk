@@ -1,0 +1,244 @@
+# The project's own checks
+
+include tools/sim.mk
+
+CHECKS_BUILD := $(BUILD)/checks
+
+# Latest netlist of a level, by stage folder: $(call latest_netlist,BUILD_DIR,TOP,FIRST_STAGE)
+latest_netlist = $(lastword $(sort $(wildcard $(1)/[$(3)-9]_*/$(2).v)))
+CHECKS_ENGINE_NETLIST ?= $(call latest_netlist,$(ENGINE_BUILD),bru_engine,1)
+CHECKS_TILE_NETLIST ?= $(call latest_netlist,$(TILE_BUILD),bru_tile,1)
+CHECKS_ENGINE_LAYOUT_NETLIST ?= $(call latest_netlist,$(ENGINE_BUILD),bru_engine,3)
+CHECKS_TILE_LAYOUT_NETLIST ?= $(call latest_netlist,$(TILE_BUILD),bru_tile,3)
+
+RTL_MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
+RAM_MODELS := $(filter rtl/macros/fake%,$(RTL_MACRO_MODELS))
+ENGINE_RTL_FILES := rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/engine/*.sv)) $(RTL_MACRO_MODELS)
+TILE_RTL_FILES := $(ENGINE_RTL_FILES) $(sort $(wildcard rtl/tile/*.sv))
+TILE_PARTNERS := $(sort $(wildcard tb/tile/*.sv))
+
+# Kit cell models of every threshold for netlist runs, made at run time
+KIT_CELL_MODELS := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(CHECKS_BUILD)/cells/cells.v
+
+$(CELL_MODELS): scripts/cell_models.py $(wildcard $(KIT_CELL_MODELS)/*.v) | $(BUILD)
+	python3 scripts/cell_models.py --kit $(KIT_CELL_MODELS) --out $@
+
+.PHONY: checks check-slvt-engine check-slvt-tile check-step-loop \
+	check-x-engine check-x-tile check-x-engine-netlist check-x-tile-netlist \
+	check-scan-engine check-scan-tile check-ram-power-engine check-ram-power-tile \
+	flat-timing flat-timing-inputs flat-timing-func flat-timing-shift \
+	flat-timing-placed flat-timing-placed-func flat-timing-placed-shift \
+	test-checks test-check-scripts test-step-loop test-x test-scan test-flat-timing
+
+checks: check-slvt-engine check-slvt-tile check-step-loop check-x-engine check-x-tile \
+	check-x-engine-netlist check-x-tile-netlist check-scan-engine check-scan-tile
+
+# SLVT share of each level's latest netlist
+check-slvt-engine:
+	python3 scripts/slvt_share.py --top bru_engine --netlist "$(CHECKS_ENGINE_NETLIST)"
+
+check-slvt-tile:
+	python3 scripts/slvt_share.py --top bru_tile --netlist "$(CHECKS_TILE_NETLIST)"
+
+# Step loop of the tile's RTL, measured by its own testbench in Verilator
+LOOP_BUILD := $(CHECKS_BUILD)/loop
+LOOP_BENCH := $(LOOP_BUILD)/obj/bru_loop_tb
+LOOP_FILES := $(TILE_RTL_FILES) $(TILE_PARTNERS) tests/loop/bru_loop_tb.sv
+
+$(LOOP_BENCH): $(LOOP_FILES) | $(BUILD)
+	@mkdir -p $(@D)
+	@echo "check-step-loop: building the loop testbench"
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module bru_loop_tb $(LOOP_FILES) --Mdir $(@D) -o bru_loop_tb > $(LOOP_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(LOOP_BUILD)/build.log; exit 1; }
+
+check-step-loop: $(LOOP_BENCH)
+	$(LOOP_BENCH) 2>&1 | tee $(LOOP_BUILD)/loop.log
+	@grep -q "^bru_loop_tb: PASS" $(LOOP_BUILD)/loop.log
+
+# Outputs after reset from an unknown start, in the four-state simulator, on
+# the RTL and on the latest netlist of each level
+X_BUILD := $(CHECKS_BUILD)/xreset
+X_ENGINE_BENCH := tests/xreset/bru_engine_xreset_tb.sv
+X_TILE_BENCH := $(TILE_PARTNERS) tests/xreset/bru_tile_xreset_tb.sv
+
+check-x-engine: | $(BUILD)
+	@mkdir -p $(X_BUILD)
+	$(call four_state_run,bru_engine_xreset_tb,$(ENGINE_RTL_FILES) $(X_ENGINE_BENCH),$(X_BUILD)/engine.log)
+	@grep -q "^bru_engine_xreset_tb: PASS" $(X_BUILD)/engine.log
+
+check-x-tile: | $(BUILD)
+	@mkdir -p $(X_BUILD)
+	$(call four_state_run,bru_tile_xreset_tb,$(TILE_RTL_FILES) $(X_TILE_BENCH),$(X_BUILD)/tile.log)
+	@grep -q "^bru_tile_xreset_tb: PASS" $(X_BUILD)/tile.log
+
+check-x-engine-netlist: $(CELL_MODELS)
+	@mkdir -p $(X_BUILD)
+	@echo "check-x-engine-netlist: $(CHECKS_ENGINE_NETLIST)"
+	$(call four_state_run,bru_engine_xreset_tb,$(CELL_MODELS) rtl/bru_pkg.sv $(RAM_MODELS) $(CHECKS_ENGINE_NETLIST) \
+	  $(X_ENGINE_BENCH),$(X_BUILD)/engine_netlist.log)
+	@grep -q "^bru_engine_xreset_tb: PASS" $(X_BUILD)/engine_netlist.log
+
+check-x-tile-netlist: $(CELL_MODELS)
+	@mkdir -p $(X_BUILD)
+	@echo "check-x-tile-netlist: $(CHECKS_TILE_NETLIST) with $(CHECKS_ENGINE_NETLIST)"
+	$(call four_state_run,bru_tile_xreset_tb,$(CELL_MODELS) rtl/bru_pkg.sv $(RAM_MODELS) $(CHECKS_ENGINE_NETLIST) \
+	  $(CHECKS_TILE_NETLIST) $(X_TILE_BENCH),$(X_BUILD)/tile_netlist.log)
+	@grep -q "^bru_tile_xreset_tb: PASS" $(X_BUILD)/tile_netlist.log
+
+# Scan shift through every chain of the placed or routed netlists
+SCAN_BUILD := $(CHECKS_BUILD)/scan
+SCAN_SHIFTER := tests/scan/scan_shifter.sv
+
+check-scan-engine: $(CELL_MODELS)
+	@mkdir -p $(SCAN_BUILD)/engine
+	python3 scripts/scan_chains.py --netlist "$(CHECKS_ENGINE_LAYOUT_NETLIST)" --top bru_engine --chains 4 \
+	  --table $(SCAN_BUILD)/engine/chains.hex
+	$(call four_state_run,bru_engine_scan_tb,$(CELL_MODELS) $(RAM_MODELS) $(CHECKS_ENGINE_LAYOUT_NETLIST) \
+	  $(SCAN_SHIFTER) tests/scan/bru_engine_scan_tb.sv,$(SCAN_BUILD)/engine/shift.log,+chains=$(SCAN_BUILD)/engine/chains.hex)
+	@grep -q "^bru_engine_scan_tb: PASS" $(SCAN_BUILD)/engine/shift.log
+
+SCAN_TILE_TABLE := $(SCAN_BUILD)/tile/chains.hex
+
+check-scan-tile: $(CELL_MODELS)
+	@mkdir -p $(SCAN_BUILD)/tile
+	python3 scripts/scan_chains.py --netlist "$(CHECKS_TILE_LAYOUT_NETLIST)" --top bru_tile --chains 20 \
+	  --block "$(CHECKS_ENGINE_LAYOUT_NETLIST)" bru_engine --block-chains 4 --table $(SCAN_TILE_TABLE)
+	$(call four_state_run,bru_tile_scan_tb,$(CELL_MODELS) $(RAM_MODELS) $(CHECKS_ENGINE_LAYOUT_NETLIST) \
+	  $(CHECKS_TILE_LAYOUT_NETLIST) $(SCAN_SHIFTER) tests/scan/bru_tile_scan_tb.sv,$(SCAN_BUILD)/tile/shift.log,+chains=$(SCAN_TILE_TABLE))
+	@grep -q "^bru_tile_scan_tb: PASS" $(SCAN_BUILD)/tile/shift.log
+
+# RAM power in sign-off's power report of each level
+check-ram-power-engine:
+	python3 scripts/check_ram_power.py --level bru_engine --config signoff/bru_engine.toml \
+	  --report $(BUILD)/signoff/bru_engine/power/instances.tsv
+
+check-ram-power-tile:
+	python3 scripts/check_ram_power.py --level bru_tile --config signoff/bru_tile.toml \
+	  --report $(BUILD)/signoff/bru_tile/power/instances.tsv
+
+# Flat timing of the tile with its engines, one session a mode:
+# $(call flat_timing,MODE,SDC,OUT_DIR)
+flat_timing = \
+	FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_OUT=$(3) FLAT_RAM_LIBS="$(RAM_LIBS)" \
+	$(call place_and_route,scripts/flat_timing.tcl,$(3)/flat_$(1).log); \
+	grep -E "^(FIGURE|flat_timing.tcl:)" $(3)/flat_$(1).log
+
+# On sign-off's final netlists and extracted parasitics of both levels
+FLAT_BUILD := $(CHECKS_BUILD)/flat
+FLAT_ENGINE_OUT := $(BUILD)/signoff/bru_engine
+FLAT_TILE_OUT := $(BUILD)/signoff/bru_tile
+FLAT_INPUTS := $(FLAT_ENGINE_OUT)/layout/final.v $(FLAT_TILE_OUT)/layout/final.v \
+	$(foreach corner,SS FF,$(FLAT_ENGINE_OUT)/parasitics/$(corner).spef $(FLAT_TILE_OUT)/parasitics/$(corner).spef)
+flat_extracted = \
+	FLAT_PARASITICS=extracted FLAT_CLOCKS=propagated \
+	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_OUT)/layout/final.v FLAT_TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v \
+	FLAT_ENGINE_SPEF_SS=$(FLAT_ENGINE_OUT)/parasitics/SS.spef FLAT_ENGINE_SPEF_FF=$(FLAT_ENGINE_OUT)/parasitics/FF.spef \
+	FLAT_TILE_SPEF_SS=$(FLAT_TILE_OUT)/parasitics/SS.spef FLAT_TILE_SPEF_FF=$(FLAT_TILE_OUT)/parasitics/FF.spef \
+	$(call flat_timing,$(1),$(2),$(FLAT_BUILD))
+
+flat-timing: flat-timing-func flat-timing-shift
+
+flat-timing-inputs:
+	@for path in $(FLAT_INPUTS); do \
+	  if [ ! -f $$path ]; then echo "flat-timing: FAIL no $$path; run sign-off in full at both levels first"; exit 1; fi; \
+	done
+
+flat-timing-func: flat-timing-inputs $(RAM_LIBS)
+	@mkdir -p $(FLAT_BUILD)
+	$(call flat_extracted,func,$(TILE_SDC))
+
+flat-timing-shift: flat-timing-inputs $(RAM_LIBS)
+	@mkdir -p $(FLAT_BUILD)
+	$(call flat_extracted,shift,$(TILE_SHIFT_SDC))
+
+# The same script on the placed levels, with parasitics estimated from the
+# placement and ideal clocks, because nothing is routed at both levels yet
+FLAT_PLACED := $(CHECKS_BUILD)/flat_placed
+FLAT_ENGINE_RAM_LEFS := $(foreach ram,fakeregfile_128x64 fakeram_256x128,$(PLATFORM_DIR)/lef/$(ram).lef)
+FLAT_TILE_MACRO_LEFS = $(foreach ram,fakeram7_256x32 fakeram7_256x256,$(PLATFORM_DIR)/lef/$(ram).lef) \
+	$(ENGINE_VIEW_DIR)/bru_engine.lef
+
+$(FLAT_PLACED)/bru_engine_ss.spef: $(ENGINE_BUILD)/3_place/bru_engine.def scripts/estimate_parasitics.tcl $(ENGINE_RAM_LIBS)
+	@mkdir -p $(@D)
+	ESTIMATE_DEF=$(ENGINE_BUILD)/3_place/bru_engine.def ESTIMATE_SPEF=$(@D)/bru_engine.spef \
+	  ESTIMATE_MACRO_LEFS="$(FLAT_ENGINE_RAM_LEFS)" \
+	  ESTIMATE_MACRO_LIBS_ss="$(ENGINE_RAM_LIBS)" ESTIMATE_MACRO_LIBS_ff="$(ENGINE_RAM_LIBS)" \
+	  $(call place_and_route,scripts/estimate_parasitics.tcl,$(@D)/estimate_engine.log)
+
+$(FLAT_PLACED)/bru_tile_ss.spef: $(TILE_BUILD)/3_place/bru_tile.def scripts/estimate_parasitics.tcl $(TILE_RAM_LIBS)
+	@mkdir -p $(@D)
+	ESTIMATE_DEF=$(TILE_BUILD)/3_place/bru_tile.def ESTIMATE_SPEF=$(@D)/bru_tile.spef \
+	  ESTIMATE_MACRO_LEFS="$(FLAT_TILE_MACRO_LEFS)" \
+	  ESTIMATE_MACRO_LIBS_ss="$(TILE_RAM_LIBS) $(ENGINE_VIEW_DIR)/bru_engine_ss.lib" \
+	  ESTIMATE_MACRO_LIBS_ff="$(TILE_RAM_LIBS) $(ENGINE_VIEW_DIR)/bru_engine_ff.lib" \
+	  $(call place_and_route,scripts/estimate_parasitics.tcl,$(@D)/estimate_tile.log)
+
+flat_estimated = \
+	FLAT_PARASITICS="estimated from placement" FLAT_CLOCKS=ideal \
+	FLAT_ENGINE_NETLIST=$(ENGINE_BUILD)/3_place/bru_engine.v FLAT_TILE_NETLIST=$(TILE_BUILD)/3_place/bru_tile.v \
+	FLAT_ENGINE_SPEF_SS=$(FLAT_PLACED)/bru_engine_ss.spef FLAT_ENGINE_SPEF_FF=$(FLAT_PLACED)/bru_engine_ff.spef \
+	FLAT_TILE_SPEF_SS=$(FLAT_PLACED)/bru_tile_ss.spef FLAT_TILE_SPEF_FF=$(FLAT_PLACED)/bru_tile_ff.spef \
+	$(call flat_timing,$(1),$(2),$(FLAT_PLACED))
+
+FLAT_PLACED_INPUTS := $(FLAT_PLACED)/bru_engine_ss.spef $(FLAT_PLACED)/bru_tile_ss.spef $(RAM_LIBS)
+
+flat-timing-placed: flat-timing-placed-func flat-timing-placed-shift
+
+flat-timing-placed-func: $(FLAT_PLACED_INPUTS)
+	$(call flat_estimated,func,$(TILE_SDC))
+
+flat-timing-placed-shift: $(FLAT_PLACED_INPUTS)
+	$(call flat_estimated,shift,$(TILE_SHIFT_SDC))
+
+# Tests of these checks, each on a deliberately bad input that must fail
+test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing
+
+test-check-scripts:
+	python3 -m unittest -v tests.test_own_checks
+
+# The same loop measurement from the first inverse beat instead of the last
+test-step-loop: $(LOOP_BENCH)
+	@if $(LOOP_BENCH) +pair=first > $(LOOP_BUILD)/first_beat.log 2>&1; then \
+	  echo "test-step-loop: FAIL the wrong pair of events passed"; exit 1; fi
+	@grep "^FIGURE step_loop_cycles" $(LOOP_BUILD)/first_beat.log
+	@grep -q "ERROR: the step loop takes" $(LOOP_BUILD)/first_beat.log
+	@echo "test-step-loop: PASS the wrong pair of events fails the bound"
+
+# A design whose control output has no reset, at each level
+test-x: | $(BUILD)
+	@mkdir -p $(X_BUILD)
+	@if $(call four_state_run,bru_engine_xreset_tb,rtl/bru_pkg.sv tests/cases/xreset/bru_engine_unreset.sv \
+	  $(X_ENGINE_BENCH),$(X_BUILD)/engine_unreset.log) > /dev/null; then \
+	  echo "test-x: FAIL the engine without a reset on busy passed"; exit 1; fi
+	@grep "cycles with an unknown output" $(X_BUILD)/engine_unreset.log
+	@if $(call four_state_run,bru_tile_xreset_tb,rtl/bru_pkg.sv tests/cases/xreset/bru_tile_unreset.sv \
+	  $(X_TILE_BENCH),$(X_BUILD)/tile_unreset.log) > /dev/null; then \
+	  echo "test-x: FAIL the tile without a reset on key_credit passed"; exit 1; fi
+	@grep "checks with an unknown output" $(X_BUILD)/tile_unreset.log
+	@echo "test-x: PASS both designs without a reset fail"
+
+# A small engine netlist shifts, and fails once a flop loses its scan enable
+SCAN_CASES := $(SCAN_BUILD)/cases
+scan_case = $(call four_state_run,bru_engine_scan_tb,$(CELL_MODELS) tests/cases/scan/$(1).v $(SCAN_SHIFTER) \
+	tests/scan/bru_engine_scan_tb.sv,$(SCAN_CASES)/$(1).log,+chains=$(SCAN_CASES)/$(1).hex) > /dev/null
+
+test-scan: $(CELL_MODELS)
+	@mkdir -p $(SCAN_CASES)
+	@for case in good_engine se_tied_low_engine; do \
+	  python3 scripts/scan_chains.py --netlist tests/cases/scan/$$case.v --top bru_engine --chains 4 \
+	    --table $(SCAN_CASES)/$$case.hex > $(SCAN_CASES)/$$case.trace.log || exit 1; \
+	done
+	@$(call scan_case,good_engine) && grep -q "^bru_engine_scan_tb: PASS" $(SCAN_CASES)/good_engine.log \
+	  || { echo "test-scan: FAIL the good netlist did not shift"; exit 1; }
+	@if $(call scan_case,se_tied_low_engine); then echo "test-scan: FAIL the chain with a flop out of shift passed"; exit 1; fi
+	@grep "ERROR: chain 0" $(SCAN_CASES)/se_tied_low_engine.log
+	@echo "test-scan: PASS the good netlist shifts and the broken chain fails"
+
+# Mission constraints with a setup margin that no path meets, on the placed levels
+test-flat-timing: $(FLAT_PLACED_INPUTS)
+	@if ( $(call flat_estimated,late,tests/cases/flat/bru_tile_late.sdc) ) > /dev/null 2>&1; then \
+	  echo "test-flat-timing: FAIL the unmeetable constraints passed"; exit 1; fi
+	@grep "FAIL setup slack" $(FLAT_PLACED)/flat_late.log
+	@echo "test-flat-timing: PASS the unmeetable constraints fail"
