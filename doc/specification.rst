@@ -348,3 +348,74 @@ Size
 
 The estimate is 24,000 cells an engine and 14,000 in the top, about 110,000
 placed cells in all. The counts at synthesis are in the README.
+
+Targets
+-------
+
+The targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% OCV for
+setup and at the fast corner (FF) as well for hold:
+
+=============================================== ==========================================
+target                                          value
+=============================================== ==========================================
+core clock                                      0.909 ns (1.1 GHz)
+setup and hold uncertainty                      27 ps and 8 ps
+key stream input and output delay               0.590 ns
+ciphertext and result input and output delay    0.410 ns
+register port input and output delay            2.5 ns (``clk_reg``)
+step                                            at most 7,600 cycles
+step loop                                       at most 12 cycles
+SLVT share of cells                             at most 28% at each level
+static drop                                     2.5% a rail: 0.75% in an engine, 1.75% in the tile
+engine                                          a rectangle at 54% starting utilization, ports on the
+                                                spine-facing edge, routed on M1 to M6
+tile                                            about 2:1, channels between engines at most 12 um,
+                                                signals on M1 to M7, M8 and M9 for power only
+=============================================== ==========================================
+
+Engine port budgets
+-------------------
+
+Every engine port has a register on both sides of the boundary, so a path
+across it runs from a register in one level to a register in the other.
+The tile is given 0.300 ns outside the engine on each side, counted from the
+mean clock arrival at the engine's port registers, and the engine has the
+rest of the cycle inside: 0.909 - 0.300 - 0.027 = 0.582 ns from an input pin
+to its first register, and the same from its last register to an output
+pin. The tile's clock tree drives each engine's clock pin early by the
+engine's own insertion delay, so that registers on both sides of a port see
+the same arrival. The budgets are in the engine's sign-off configuration
+(``signoff/bru_engine.toml``, ``[[timing.port]]``), which is the hand-off
+file for the engine's ports.
+
+Floorplan
+---------
+
+The engine's height is set by the tile: half of 225 um less the 11 um
+channel between the engines, rounded down to an even number of rows, gives a
+core of 105.84 um. Its width follows from the synthesized area at 54%
+starting utilization: (2,712.0 um2 of cells + 3,932.5 um2 of RAM) / 0.54 /
+105.84 um = 116.26 um. The figures are those of the engine's floorplan run
+(``runs/2026-12-25-engine-place.rst``). From west to east the two twiddle
+RAMs face each other across a shared channel, the inverse table stands back
+to back with the first column of working banks, and the second column faces
+the butterflies. Every port is on M4 in one group at the south end of the
+east edge, so that the four copies' groups meet at the tile centre.
+
+The tile is 450 x 225 um, 10 by 5 bump pitches of 45 um. Two engines stand
+on each side of a central spine 215.3 um wide, with a channel of 10.8 um
+between the engines of each side. The four key RAMs form a row across the
+north end of the spine, in pairs whose pin edges face a shared channel of
+34.6 um, where their row registers and serializers stand. The eight
+accumulator RAMs form a row at the south end, in pairs facing each other
+across channels of 37.0 um, with the register port and both clock entries
+in a strip of 19.4 um below them.
+
+========= =========== ======== =================
+engine    place       rotation ports face
+========= =========== ======== =================
+0         north-west  R0       east, south end
+1         south-west  MX       east, north end
+2         north-east  MY       west, south end
+3         south-east  R180     west, north end
+========= =========== ======== =================
