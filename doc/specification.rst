@@ -347,7 +347,16 @@ Size
 ----
 
 The estimate is 24,000 cells an engine and 14,000 in the top, about 110,000
-placed cells in all. The counts at synthesis are in the README.
+placed cells in all. At synthesis the engine has 18,720 cells (3,088
+registers) and the top's own logic 22,345 (6,077 registers), so the tile has
+about 97,000 cells before the layout adds its buffers. The top is 1.6 times
+its estimate: the decomposer, the accumulator and the spine adder hold about
+4,500, 4,600 and 3,100 cells, because each works on two coefficients a
+cycle for both polynomials with pipeline registers for the 0.909 ns clock,
+and every boundary across the spine is registered on both sides. The limits
+allow 1.5 times the planned size, which is twice the estimate (28,000 cells
+for the top). The engine is smaller than its estimate, so its outline is
+117 um deep rather than 126 um.
 
 Targets
 -------
