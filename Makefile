@@ -258,12 +258,12 @@ synth-tile: $(TILE_BUILD)/1_synth/bru_tile.v
 # What CI runs: the engine through placement, its checks, and equivalence
 ci-flow: place-engine check-floorplan-engine equivalence-engine
 
-# Sign-off's checks of the RTL and its bench, and the bench's mutants
+# Sign-off's checks of the RTL and its bench, coverage and the bench's mutants
 function-engine:
-	signoff run signoff/bru_engine.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bru_engine.function
+	signoff run signoff/bru_engine.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bru_engine.function
 
 function-tile:
-	signoff run signoff/bru_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bru_tile.function
+	signoff run signoff/bru_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bru_tile.function
 
 # The tile's constraints on its synthesized netlist, with the engines as black
 # boxes of their RTL ports when no engine views exist yet
@@ -296,3 +296,6 @@ clean-engine:
 
 # The project's own checks
 include scripts/checks.mk
+
+# Engine ECO
+-include eco/eco.mk

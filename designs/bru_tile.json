@@ -55,7 +55,7 @@
       "+test=regs"
     ],
     "timescale": "1ns/1ps",
-    "seconds": 13
+    "seconds": 15
   },
   "spec": "doc/specification.rst",
   "model": "model/bru_model.py",

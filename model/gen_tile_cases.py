@@ -45,9 +45,51 @@ def step_keys(rng, q, all_q):
     return keys
 
 
-def make_set(name, q_high, masks_per_ct, seed, all_q_cts=(), twiddles=True, spare_steps=0):
-    """One configuration and a stream of ciphertexts that share n."""
+def sum_targets(rng, q, kind):
+    if kind == "max":
+        return [[q - 1] * model.N for _ in range(2)]
+    # Top of the range, with the largest value and a few zeros among them
+    targets = []
+    for _ in range(2):
+        poly = [q - 1 - rng.randrange(1 << 16) for _ in range(model.N)]
+        poly[0] = q - 1
+        for j in rng.sample(range(model.N), 8):
+            poly[j] = 0
+        targets.append(poly)
+    return targets
+
+
+def solve_sums(keys, a0, a1, a_i, tw, q_high, targets):
+    """Replace engine 0's keys (or the next engine's, where engine 0's transform
+    is 0) so that the spine sums of the step equal targets[c]."""
+    q = model.q_of(q_high)
+    r = pow(2, 32, q)
+    digits = []
+    for poly in (a0, a1):
+        digits.extend(model.decompose(poly, a_i, q_high))
+    forward = [model.ntt(d, tw, q_high) for d in digits]
+    keys = [[list(k) for k in pair] for pair in keys]
+    for c in range(2):
+        for j in range(model.N):
+            e = next(e for e in range(4) if forward[e][j] != 0)
+            others = 0
+            for o in range(4):
+                if o != e:
+                    others += model.mont(forward[o][j], keys[o][c][j], q_high)
+            product = (targets[c][j] - others) % q
+            keys[e][c][j] = product * r * pow(forward[e][j], q - 2, q) % q
+    products = [model.pointwise(forward[e], keys[e][0], keys[e][1], q_high) for e in range(4)]
+    sums = model.spine_sum(products, q)
+    assert list(sums[0]) == targets[0] and list(sums[1]) == targets[1]
+    return [tuple(pair) for pair in keys]
+
+
+def make_set(name, q_high, masks_per_ct, seed, all_q_cts=(), twiddles=True, spare_steps=0, sums=None):
+    """One configuration and a stream of ciphertexts that share n. sums maps
+    (ciphertext, step) to the kind of spine sums that step is made to give."""
     rng = random.Random(seed)
+    target_rng = random.Random(seed + 1000)
+    sums = sums or {}
     q = model.q_of(q_high)
     n = len(masks_per_ct[0])
     assert all(len(m) == n for m in masks_per_ct)
@@ -60,6 +102,14 @@ def make_set(name, q_high, masks_per_ct, seed, all_q_cts=(), twiddles=True, spar
         a0 = accumulator(rng, q)
         a1 = accumulator(rng, q)
         steps = [step_keys(rng, q, index in all_q_cts) for _ in masks]
+        # Solve the chosen steps' keys from the accumulator they meet
+        now0, now1 = a0, a1
+        for i, a_i in enumerate(masks):
+            if (index, i) in sums:
+                targets = sum_targets(target_rng, q, sums[(index, i)])
+                steps[i] = solve_sums(steps[i], now0, now1, a_i, tw, q_high, targets)
+                print(f"{name}: ciphertext {index} step {i} keys solved for {sums[(index, i)]} sums")
+            now0, now1 = model.step(now0, now1, a_i, steps[i], tw, q_high)
         beats = model.ciphertext(a0, a1, masks)
         # Fill the ignored bits 63:11 of each mask beat with noise
         for i in range(n):
@@ -94,6 +144,11 @@ def main():
 
     # Smallest q: three single steps, the last with every key coefficient equal to q
     make_set("qmin", model.Q_HIGH_MIN, [[777], [1200], [513]], seed=12, all_q_cts=(2,))
+
+    # A modulus with q bits 16 to 19 set: two ciphertexts of two steps, three
+    # of them with keys solved so that the spine sums lie at the top of the range
+    make_set("qmid", 0xAAAF, [[300, 1800], [1025, 2]], seed=14,
+             sums={(0, 0): "top", (0, 1): "max", (1, 1): "top"})
 
     # No steps: the accumulator comes back unchanged
     make_set("nzero", model.Q_HIGH_MIN, [[], []], seed=13, twiddles=False, spare_steps=1)

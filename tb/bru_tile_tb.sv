@@ -127,6 +127,7 @@ module bru_tile_tb;
   logic        fabric_injected;
   logic [1:0]  ct_skew;
   int          ct_pct;
+  logic        ct_hold;
   int          ct_stream;
   int          ct_index;
   logic [1:0]  res_skew;
@@ -164,6 +165,7 @@ module bru_tile_tb;
     .rst_n       (rst_n),
     .skew        (ct_skew),
     .valid_pct   (ct_pct),
+    .hold        (ct_hold),
     .stream_beats(ct_stream),
     .seed        (seed * 5 + 2),
     .index       (ct_index),
@@ -196,6 +198,7 @@ module bru_tile_tb;
   logic [15:0] cmd_addr;
   logic [31:0] cmd_wdata;
   logic        gate_on_rst_n;
+  logic        raise_in_reset;
   int          done_seq;
   logic [31:0] done_rdata;
   logic        done_lost;
@@ -210,6 +213,7 @@ module bru_tile_tb;
     .cmd_addr  (cmd_addr),
     .cmd_wdata (cmd_wdata),
     .cmd_gate  (!gate_on_rst_n || rst_n),
+    .raise_in_reset(raise_in_reset),
     .done_seq  (done_seq),
     .done_rdata(done_rdata),
     .done_lost (done_lost),
@@ -498,6 +502,18 @@ module bru_tile_tb;
     end
   endtask
 
+  // Bounded wait for the request under way; a port that never answers ends the run
+  task automatic reg_finish_within(input int edges, input string what);
+    for (int i = 0; i < edges && done_seq != cmd_seq; i++) begin
+      @(posedge clk_reg);
+    end
+    if (done_seq != cmd_seq) begin
+      fail($sformatf("%s was not answered within %0d clk_reg cycles", what, edges));
+      report_state();
+      finish_run();
+    end
+  endtask
+
   task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
     logic lost;
     reg_start(1'b0, addr, '0);
@@ -554,7 +570,12 @@ module bru_tile_tb;
     reg_write_word(REG_N_STEPS, case_n);
     if (twiddles) begin
       $display("[%0t] loading %0d twiddles", $time, TW_ENTRIES);
-      for (int word = 0; word < TW_ENTRIES / 4; word++) begin
+      // Load the inverse table first. The last lane 3 write then lands in
+      // the forward table, which every engine reads, so an engine that kept
+      // writing the word held at its port would spoil its own transforms.
+      for (int count = 0; count < TW_ENTRIES / 4; count++) begin
+        int word;
+        word = (count + TW_ENTRIES / 8) % (TW_ENTRIES / 4);
         for (int lane = 0; lane < 4; lane++) begin
           int t;
           t = word * 4 + lane;
@@ -634,6 +655,7 @@ module bru_tile_tb;
     fabric_stop_at = 1 << 30;
     ct_skew = 2'd0;
     ct_pct = 100;
+    ct_hold = 1'b0;
     res_skew = 2'd0;
     res_pct = 100;
     res_hold = 1'b0;
@@ -645,6 +667,7 @@ module bru_tile_tb;
     cmd_addr = '0;
     cmd_wdata = '0;
     gate_on_rst_n = 1'b0;
+    raise_in_reset = 1'b0;
     fabric_inject_seq = 0;
     fabric_stream = 0;
     ct_stream = 0;
@@ -706,9 +729,15 @@ module bru_tile_tb;
     $display("FIGURE steps_to_ns %0d", $rtoi(steps_to));
   endtask
 
-  // Random gaps on every port, and a long result stall
+  // Random gaps on every port, and a long result stall. Seeds 1, 2 and 3
+  // take the largest q, the smallest q, and the middle q whose spine sums lie
+  // at the top of the range.
   task automatic run_stalls();
-    load_case((seed % 2 == 1) ? "qmax" : "qmin");
+    case (seed % 3)
+      1: load_case("qmax");
+      2: load_case("qmin");
+      default: load_case("qmid");
+    endcase
     fabric_pct = 60;
     ct_pct = 55;
     res_pct = 45;
@@ -725,7 +754,9 @@ module bru_tile_tb;
   endtask
 
   // Refills at fabric latencies of 4, 5, 6 and 3 cycles in turn, then a
-  // refill slower than a step, so that the pointwise phase must wait for it
+  // refill slower than a step, so that the pointwise phase must wait for it.
+  // The second ciphertext's second mask beat comes only after its first step
+  // has ended, so that the step waits for it.
   task automatic run_latency();
     load_case("qmax");
     fabric_latency = 3;
@@ -736,6 +767,20 @@ module bru_tile_tb;
         wait (fabric_credits >= 5 * KEY_BEATS);
         fabric_pct = 35;
         $display("[%0t] key beats slowed down for the last step", $time);
+      end
+      begin
+        wait (ct_taken == ct_length + N);
+        ct_hold = 1'b1;
+        wait (ct_taken == ct_length + N + 1);
+        $display("[%0t] mask beat 1 of ciphertext 1 held back", $time);
+        wait_cycles(9000);
+        // Only the steps that had their mask beats may have drained keys
+        if (epoch_credits != KEY_BEATS * (1 + case_n + 1)) begin
+          fail($sformatf("%0d credits returned while a mask beat was held, expected %0d", epoch_credits,
+                         KEY_BEATS * (1 + case_n + 1)));
+        end
+        ct_hold = 1'b0;
+        $display("[%0t] mask beat 1 of ciphertext 1 offered", $time);
       end
     join_none
     configure(1'b1, 1'b1);
@@ -966,6 +1011,29 @@ module bru_tile_tb;
     reg_read(REG_ERROR, data);
     if ((data & ~ERROR_CONFIG_LOCKED) != 0) fail($sformatf("error reads %08h after rst_reg_n", data));
     reg_write_word(REG_ERROR, ERROR_CONFIG_LOCKED);
+
+    // rst_reg_n alone from idle, with a read already at the pins in the
+    // first cycle after the release
+    $display("[%0t] rst_reg_n alone, a read in the first cycle after it", $time);
+    @(posedge clk_reg);
+    #(0.1);
+    rst_reg_n = 1'b0;
+    reg_start(1'b0, REG_N_STEPS, '0);
+    repeat (4) @(posedge clk_reg);
+    raise_in_reset = 1'b1;
+    wait (reg_req === 1'b1);
+    #(0.1);
+    rst_reg_n = 1'b1;
+    raise_in_reset = 1'b0;
+    reg_finish_within(2 * (normal_edges + 8 + 2), "the read in the first cycle after rst_reg_n");
+    reg_finish(data, lost);
+    if (lost) fail("the read in the first cycle after rst_reg_n was lost");
+    if (data !== case_n) fail($sformatf("n_steps reads %08h after rst_reg_n", data));
+    if (done_edges > normal_edges + 8 + 2) begin
+      fail($sformatf("the read in the first cycle after rst_reg_n took %0d clk_reg cycles, normally %0d", done_edges,
+                     normal_edges));
+    end
+    $display("[%0t] the read in the first cycle after rst_reg_n took %0d clk_reg cycles", $time, done_edges);
 
     wait_results();
     check_epoch(32'h0);

@@ -5,6 +5,7 @@ module bru_tile_ct_source (
   input  logic        rst_n,
   input  logic [1:0]  skew,
   input  int          valid_pct,
+  input  logic        hold,
   input  int          stream_beats,
   input  int unsigned seed,
   output int          index,
@@ -49,14 +50,15 @@ module bru_tile_ct_source (
       index <= 0;
       random_state <= seed | 32'h1;
     end else begin
-      // Hold each beat until it is taken, then offer the next after a random gap
+      // Hold each beat until it is taken, then offer the next after a random
+      // gap; hold offers no new beat but keeps one already offered
       next_index = index;
       if (ct_valid && ct_ready) begin
         next_index = index + 1;
       end
       index <= next_index;
       if (!ct_valid || ct_ready) begin
-        ct_valid <= (next_index < stream_beats) && ((r % 100) < valid_pct);
+        ct_valid <= !hold && (next_index < stream_beats) && ((r % 100) < valid_pct);
         ct_data <= (next_index == index) ? this_beat : next_beat;
       end
     end

@@ -8,6 +8,7 @@ module bru_tile_reg_master (
   input  logic [15:0] cmd_addr,
   input  logic [31:0] cmd_wdata,
   input  logic        cmd_gate,
+  input  logic        raise_in_reset,
   output int          done_seq,
   output logic [31:0] done_rdata,
   output logic        done_lost,
@@ -66,6 +67,7 @@ module bru_tile_reg_master (
       // Lose a request under way, and stage a new one so that it starts on the first edge after release
       reg_req <= 1'b0;
       staged <= 1'b0;
+      state <= IDLE;
       if (state == SETUP || state == WAIT_ACK) begin
         done_lost <= 1'b1;
         done_rdata <= '0;
@@ -78,8 +80,16 @@ module bru_tile_reg_master (
         reg_addr <= cmd_addr;
         reg_wdata <= cmd_wdata;
         staged <= 1'b1;
+        // Raise a staged request on a reset edge when asked; the bench then
+        // releases rst_reg_n before the next edge, so that the tile samples
+        // the request in its first cycle out of reset
+        if (staged && raise_in_reset) begin
+          reg_req <= 1'b1;
+          staged <= 1'b0;
+          edges <= 0;
+          state <= WAIT_ACK;
+        end
       end
-      state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
