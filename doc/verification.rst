@@ -29,9 +29,9 @@ changes an output in any cycle:
   It only keeps the multiplier's clock gates open. The operand registers
   still load with their valid, so the free-running stages recompute the
   values that the gated ones hold. It costs power only.
-* Engine, the clock gates' test enable or reset term stuck at 1, and RAM
-  read enables stuck at 1. They open gates or add reads whose data no
-  register takes.
+* Engine, the clock gates' test enable or reset term stuck at 1, a RAM read
+  enable stuck at 1, and a bank output register's load stuck at 1. They
+  open gates, or add reads and loads whose data no later stage takes.
 * Engine, the twiddle fetch flag without its reset. It adds one twiddle read
   in the first cycle of an engine reset taken during a stage, and the word
   is read again before any twiddle is used.
