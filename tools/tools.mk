@@ -15,6 +15,17 @@ ROUTE_THREADS ?= $(THREADS)
 # clock tree stage adds this option with the bound from its settings
 PNR_SKEW_OPTION := -max_skew
 
+# Hold repair in the engine ECO pads no end that already meets its margin.
+# The router's repair otherwise pads such ends against coupling, where
+# OpenROAD's has no such option and pads none.
+PNR_HOLD_MISSED_ONLY := -hold_missed_only
+
+# The router's repair also buffers nets into and over hardened blocks against
+# crosstalk, which no limit asks for: at the tile's global route that took
+# 6,280 buffers and 160 ps of setup. The tile's stages turn it off with this
+# command, which OpenROAD lacks.
+PNR_CROSSTALK_OFF := set_signoff_parts -noise_cures 0
+
 # Tool versions, which the stages' stamps hold so that a new tool redoes its steps
 SYNTH_VERSION := $(shell $(SYNTH_TOOL) --version 2>/dev/null | head -1)
 PNR_VERSION := $(shell $(PNR_TOOL) --version 2>/dev/null | head -1)
