@@ -6,3 +6,7 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-25,bru_engine,global_route,runs/2026-12-25-engine-route.rst,10.4,0.0,11.9,0,,3205.1
 2026-12-25,bru_engine,route,runs/2026-12-25-engine-route.rst,27.6,0.0,11.5,0,0,3205.1
 2026-12-25,bru_engine,signoff,runs/2026-12-25-engine-route.rst,35.3,0.0,10.8,0,0,3205.1
+2026-12-25,bru_engine_eco,edit,runs/2026-12-25-engine-eco.rst,-284.5,-14079.4,9.7,0,,3185.1
+2026-12-25,bru_engine_eco,global_route,runs/2026-12-25-engine-eco.rst,12.5,0.0,11.9,0,,3230.4
+2026-12-25,bru_engine_eco,route,runs/2026-12-25-engine-eco.rst,29.7,0.0,11.6,0,0,3230.4
+2026-12-25,bru_engine_eco,signoff,runs/2026-12-25-engine-eco.rst,37.6,0.0,10.9,0,0,3230.4
