@@ -44,7 +44,7 @@ check-slvt-tile:
 # Step loop of the tile's RTL, measured by its own testbench in Verilator
 LOOP_BUILD := $(CHECKS_BUILD)/loop
 LOOP_BENCH := $(LOOP_BUILD)/obj/bru_loop_tb
-LOOP_FILES := $(TILE_RTL_FILES) $(TILE_PARTNERS) tests/loop/bru_loop_tb.sv
+LOOP_FILES := $(TILE_RTL_FILES) tests/assertions/bru_engine_checks.sv $(TILE_PARTNERS) tests/loop/bru_loop_tb.sv
 
 $(LOOP_BENCH): $(LOOP_FILES) | $(BUILD)
 	@mkdir -p $(@D)

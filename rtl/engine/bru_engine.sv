@@ -484,18 +484,4 @@ module bru_engine (
     end
   end
 
-  // Check that no bank sees two reads or two writes in a cycle
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert ($onehot0(bank_read) || pair_read)
-        else $error("bru_engine: coefficient read enables %b", bank_read);
-      assert (!pair_read || $countones(bank_read) == 2)
-        else $error("bru_engine: pair read enables %b", bank_read);
-      assert (!pair_write || $countones(bank_write) == 2)
-        else $error("bru_engine: pair write enables %b", bank_write);
-      assert (pair_write || $onehot0(bank_write))
-        else $error("bru_engine: word write enables %b", bank_write);
-    end
-  end
-
 endmodule

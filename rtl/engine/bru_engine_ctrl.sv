@@ -161,14 +161,4 @@ module bru_engine_ctrl #(
     end
   end
 
-  // Check the fixed schedule
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!(stage_next && !drained))
-        else $error("bru_engine_ctrl: stage started before the last write");
-      assert (!(accept && read_line != '0))
-        else $error("bru_engine_ctrl: command taken with the pipeline busy");
-    end
-  end
-
 endmodule

@@ -254,20 +254,4 @@ module bru_ntt_agu (
     end
   end
 
-  // Check that the two words of a cycle never share a bank
-  always_ff @(posedge clk) begin
-    if (!reset) begin
-      assert (!pair_read || read_even_bank != read_odd_bank)
-        else $error("bru_ntt_agu: pair read of words %0d and %0d hits bank %0d twice",
-                    read_even_word, read_odd_word, read_even_bank);
-      assert (!pair_write || write_even_bank != write_odd_bank)
-        else $error("bru_ntt_agu: pair write of words %0d and %0d hits bank %0d twice",
-                    write_even_word, write_odd_word, write_even_bank);
-      assert (!(pair_write && (word_write || coefficient_write)))
-        else $error("bru_ntt_agu: pair write and coefficient write in one cycle");
-      assert (!(pair_read && coefficient_read))
-        else $error("bru_ntt_agu: pair read and coefficient read in one cycle");
-    end
-  end
-
 endmodule

@@ -53,7 +53,8 @@ else
 fi
 
 # Phases against the reference model, at the smallest and the largest q
-if build_bench phases bru_engine_phases_tb "${rtl[@]}" "$here/bru_engine_phases_tb.sv"; then
+if build_bench phases bru_engine_phases_tb "${rtl[@]}" tests/assertions/bru_engine_checks.sv \
+     "$here/bru_engine_phases_tb.sv"; then
   for case in 0x8013:1 0xFFF0:2; do
     q_high=${case%%:*}
     seed=${case##*:}
