@@ -2,14 +2,16 @@
 include = "signoff/bru_tile.limits.toml"
 design = "designs/bru_tile.json"
 
-# The engine's views; an interim set can stand in by -D engine_views=FOLDER
+# The engine's views and the tile's build; an interim set of views can stand
+# in by -D engine_views=FOLDER, and another build of the tile by -D tile_build=FOLDER
 [vars]
 engine_views = "build/bru_engine/views"
+tile_build = "build/bru_tile"
 
 [files]
-synth = "build/bru_tile/1_synth/bru_tile.v"
-def = "build/bru_tile/6_final/bru_tile.def"
-gds = "build/bru_tile/6_final/bru_tile.gds"
+synth = "$tile_build/1_synth/bru_tile.v"
+def = "$tile_build/6_final/bru_tile.def"
+gds = "$tile_build/6_final/bru_tile.gds"
 
 [[mode]]
 name = "func"
@@ -75,7 +77,7 @@ load_ff = 4
 # 16 um pad of this 450 x 225 um die. The two lists are written by the power
 # grid script into the floorplan folder (power_sources.toml).
 [power]
-workload = "test=workload"
+workload = "test=workload +reg_ns=5.0"
 from_ns = "steps_from_ns"
 to_ns = "steps_to_ns"
 sources.VDD = [["M9", 4.850, 11.250], ["M9", 11.250, 11.250], ["M9", 17.650, 11.250], ["M9", 4.850, 56.250], ["M9", 11.250, 56.250], ["M9", 17.650, 56.250], ["M9", 4.850, 101.250], ["M9", 11.250, 101.250], ["M9", 17.650, 101.250], ["M9", 4.850, 146.250], ["M9", 11.250, 146.250], ["M9", 17.650, 146.250], ["M9", 4.850, 191.250], ["M9", 11.250, 191.250], ["M9", 17.650, 191.250], ["M9", 49.850, 11.250], ["M9", 56.250, 11.250], ["M9", 62.650, 11.250], ["M9", 49.850, 56.250], ["M9", 56.250, 56.250], ["M9", 62.650, 56.250], ["M9", 49.850, 101.250], ["M9", 56.250, 101.250], ["M9", 62.650, 101.250], ["M9", 49.850, 146.250], ["M9", 56.250, 146.250], ["M9", 62.650, 146.250], ["M9", 49.850, 191.250], ["M9", 56.250, 191.250], ["M9", 62.650, 191.250], ["M9", 94.850, 11.250], ["M9", 101.250, 11.250], ["M9", 107.650, 11.250], ["M9", 94.850, 56.250], ["M9", 101.250, 56.250], ["M9", 107.650, 56.250], ["M9", 94.850, 101.250], ["M9", 101.250, 101.250], ["M9", 107.650, 101.250], ["M9", 94.850, 146.250], ["M9", 101.250, 146.250], ["M9", 107.650, 146.250], ["M9", 94.850, 191.250], ["M9", 101.250, 191.250], ["M9", 107.650, 191.250], ["M9", 139.850, 11.250], ["M9", 146.250, 11.250], ["M9", 152.650, 11.250], ["M9", 139.850, 56.250], ["M9", 146.250, 56.250], ["M9", 152.650, 56.250], ["M9", 139.850, 101.250], ["M9", 146.250, 101.250], ["M9", 152.650, 101.250], ["M9", 139.850, 146.250], ["M9", 146.250, 146.250], ["M9", 152.650, 146.250], ["M9", 139.850, 191.250], ["M9", 146.250, 191.250], ["M9", 152.650, 191.250], ["M9", 184.850, 11.250], ["M9", 191.250, 11.250], ["M9", 197.650, 11.250], ["M9", 184.850, 56.250], ["M9", 191.250, 56.250], ["M9", 197.650, 56.250], ["M9", 184.850, 101.250], ["M9", 191.250, 101.250], ["M9", 197.650, 101.250], ["M9", 184.850, 146.250], ["M9", 191.250, 146.250], ["M9", 197.650, 146.250], ["M9", 184.850, 191.250], ["M9", 191.250, 191.250], ["M9", 197.650, 191.250], ["M9", 229.850, 11.250], ["M9", 236.250, 11.250], ["M9", 242.650, 11.250], ["M9", 229.850, 56.250], ["M9", 236.250, 56.250], ["M9", 242.650, 56.250], ["M9", 229.850, 101.250], ["M9", 236.250, 101.250], ["M9", 242.650, 101.250], ["M9", 229.850, 146.250], ["M9", 236.250, 146.250], ["M9", 242.650, 146.250], ["M9", 229.850, 191.250], ["M9", 236.250, 191.250], ["M9", 242.650, 191.250], ["M9", 274.850, 11.250], ["M9", 281.250, 11.250], ["M9", 287.650, 11.250], ["M9", 274.850, 56.250], ["M9", 281.250, 56.250], ["M9", 287.650, 56.250], ["M9", 274.850, 101.250], ["M9", 281.250, 101.250], ["M9", 287.650, 101.250], ["M9", 274.850, 146.250], ["M9", 281.250, 146.250], ["M9", 287.650, 146.250], ["M9", 274.850, 191.250], ["M9", 281.250, 191.250], ["M9", 287.650, 191.250], ["M9", 319.850, 11.250], ["M9", 326.250, 11.250], ["M9", 332.650, 11.250], ["M9", 319.850, 56.250], ["M9", 326.250, 56.250], ["M9", 332.650, 56.250], ["M9", 319.850, 101.250], ["M9", 326.250, 101.250], ["M9", 332.650, 101.250], ["M9", 319.850, 146.250], ["M9", 326.250, 146.250], ["M9", 332.650, 146.250], ["M9", 319.850, 191.250], ["M9", 326.250, 191.250], ["M9", 332.650, 191.250], ["M9", 364.850, 11.250], ["M9", 371.250, 11.250], ["M9", 377.650, 11.250], ["M9", 364.850, 56.250], ["M9", 371.250, 56.250], ["M9", 377.650, 56.250], ["M9", 364.850, 101.250], ["M9", 371.250, 101.250], ["M9", 377.650, 101.250], ["M9", 364.850, 146.250], ["M9", 371.250, 146.250], ["M9", 377.650, 146.250], ["M9", 364.850, 191.250], ["M9", 371.250, 191.250], ["M9", 377.650, 191.250], ["M9", 409.850, 11.250], ["M9", 416.250, 11.250], ["M9", 422.650, 11.250], ["M9", 409.850, 56.250], ["M9", 416.250, 56.250], ["M9", 422.650, 56.250], ["M9", 409.850, 101.250], ["M9", 416.250, 101.250], ["M9", 422.650, 101.250], ["M9", 409.850, 146.250], ["M9", 416.250, 146.250], ["M9", 422.650, 146.250], ["M9", 409.850, 191.250], ["M9", 416.250, 191.250], ["M9", 422.650, 191.250]]

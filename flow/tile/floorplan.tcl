@@ -105,6 +105,12 @@ set core_bottom [microns [$core yMin]]
 set core_top [microns [$core yMax]]
 set south_row [snap [expr {$core_bottom + max(0, ($core_top - $core_bottom - $engine_channel) / 2 - $engine_height)}] $row_height up]
 set north_row [snap [expr {min($south_row + $engine_height + $engine_channel, $core_top - $engine_height)}] $row_height down]
+# Put both engine rows on the M4 track grid as well, because the engines'
+# M4 pins are on track only where an engine's lower edge is a whole number
+# of M4 pitches up, in every orientation
+set track_pitch [microns $tracks_dbu]
+set south_row [snap $south_row $track_pitch up]
+set north_row [snap $north_row $track_pitch down]
 set east_column [snap [expr {[microns [$core xMax]] - $engine_width}] $site_width down]
 foreach inst $engines place [list \
     [list 0 $north_row R0] \
@@ -162,12 +168,15 @@ proc engine_gaps {low high} {
 proc place_ram_row {insts width y left right} {
   global site_width
   set pairs [expr {[llength $insts] / 2}]
-  set channel [snap [expr {($right - $left) / $pairs - 2 * ($width + $site_width)}] $site_width down]
+  # Keep four sites between RAMs that stand back to back; the site snap left
+  # them 10 nm apart, which breaks metal spacing between their outlines
+  set back_gap [expr {4 * $site_width}]
+  set channel [snap [expr {($right - $left) / $pairs - 2 * ($width + $site_width) - $back_gap}] $site_width down]
   set x $left
   foreach inst $insts orientation [lrepeat $pairs MY R0] {
     set x [snap $x $site_width up]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    set x [expr {$x + $width + ($orientation eq "MY" ? $channel : 0)}]
+    set x [expr {$x + $width + ($orientation eq "MY" ? $channel : $back_gap)}]
   }
   return $channel
 }
@@ -294,11 +303,11 @@ foreach inst $macros {
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
   -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $narrow_channel
 
-# Place the ports
-source [file dirname [info script]]/pins.tcl
-
 # Build the power grid
 source [file dirname [info script]]/pdn.tcl
+
+# Place the ports after the grid, so that no pin lands under a strap
+source [file dirname [info script]]/pins.tcl
 
 # Record the starting figures before scan adds area
 set cell_area 0.0

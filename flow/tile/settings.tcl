@@ -97,6 +97,57 @@ set scan_map {
 set placement_density 0.55
 set placement_seed 1
 
+# Clock tree
+# Both trees are built from RVT buffers, with the skew bounded as in the engine.
+# The clock wires are estimated with M5's values, because the platform's clock
+# value has nearly three times M5's resistance.
+set clock_port clk
+set register_clock_port clk_reg
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_root_buffer BUFx16f_ASAP7_75t_R
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+set clock_max_skew 25
+
+# Engine clock trunk
+# The engines' clock pins are fed by a trunk of their own from the clock port,
+# up the spine and out to the pins at the tile centre. Each pin is clocked
+# ahead of the registers of its port on the top by the engine's own insertion
+# delay, as its routed timing views give it, so that the registers on both
+# sides of every engine port see the same edge.
+# The trunk takes LVT buffers, because with RVT its 250 um of wire reach the
+# pins over 30 ps after their aim.
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_branch_buffer BUFx12f_ASAP7_75t_L
+set trunk_delay_buffer BUFx4_ASAP7_75t_R
+
+# RAM clocks
+# Each RAM is clocked up to 25 ps ahead of the registers' mean at the fast
+# corner, as in the engine, because its inputs need 50 ps of hold.
+set ram_clock_buffer BUFx12f_ASAP7_75t_R
+set ram_tap_buffer BUFx6f_ASAP7_75t_R
+set ram_clock_lead 25
+
+# Repair
+# Hold is repaired 5 ps past the constraints' uncertainty, because the engine
+# ports are timed here by the engine's views and flat timing of the engines'
+# own netlists reads a few ps worse.
+set hold_margin 5
+
+# Routing
+# Global routing keeps a quarter of each layer's tracks in hand for the
+# detailed router. Signals route on M2 to M7, and M7 alone crosses the
+# engines, whose abstracts block M1 to M6.
+set routing_adjustment 0.25
+set bottom_routing_layer M2
+set top_routing_layer M7
+set route_threads $::env(ROUTE_THREADS)
+set ram_pin_cut_layer V4
+set ram_pin_keepout_inside 0.1
+set ram_pin_keepout_outside 0.048
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Read the libraries of both corners, standard cells first for the units
 proc read_libraries {} {
   global corners corner_libs ram_lib_dir ram_masters engine_views engine
@@ -127,8 +178,170 @@ proc read_lefs {} {
 
 # Set the wire values and the constraints that every stage times against
 proc read_constraints {} {
-  global platform_dir flow_sdc dont_use
+  global platform_dir flow_sdc dont_use clock_wire_layer
   read_sdc $flow_sdc
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
+}
+
+# Refuse a supply pin that is on no net or on another supply's net
+proc check_supplies {} {
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      set supply [expr {$type eq "POWER" ? "VDD" : "VSS"}]
+      if {$net eq "NULL" || [$net getName] ne $supply} {
+        lappend open "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open]} {
+    error "[llength $open] supply pins off their nets, the first [lindex $open 0]"
+  }
+  puts "settings.tcl: every supply pin is on its net"
+}
+
+# Return the mean of a pin's early and late rising clock arrival at a corner
+proc clock_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 3 [get_pins $pin]}
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "settings.tcl: no rising clock arrival at $pin"
+  }
+  expr {($early + $late) / 2}
+}
+
+# Read the engine's insertion delay at each corner from its timing view: the
+# registers' mean that the view was written with, at an ideal edge, and the
+# table of the view's latest clock tree path, by the edge at the clock pin
+proc read_engine_insertion {} {
+  global corners engine_views engine engine_latency tree_slews tree_delays
+  set path {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)}
+  set table {lu_table_template\(%s\)\s*\{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}
+  foreach corner $corners {
+    set file [open $engine_views/${engine}_$corner.figures]
+    set found [regexp {clock_mean_arrival_ps ([-0-9.]+)} [read $file] -> engine_latency($corner)]
+    close $file
+    set file [open $engine_views/${engine}_$corner.lib]
+    set text [read $file]
+    close $file
+    if {!$found || ![regexp $path $text -> template values] || ![regexp [format $table $template] $text -> index]} {
+      error "settings.tcl: no clock mean arrival or clock tree path in the $corner view of $engine"
+    }
+    set tree_slews($corner) [split $index ,]
+    set tree_delays($corner) [split $values ,]
+  }
+}
+
+# Return the engine's insertion at a clock pin: the registers' mean at an
+# ideal edge, plus what the latest path gains at the pin's edge
+proc engine_insertion {pin corner} {
+  global engine_latency tree_slews tree_delays
+  set slew [get_property [get_pins $pin] slew_max]
+  set index $tree_slews($corner)
+  set values $tree_delays($corner)
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i < $last && $slew > [lindex $index [expr {$i + 1}]]} {incr i} {}
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  expr {$engine_latency($corner) + $y0 + ($slew - $x0) * ($y1 - $y0) / ($x1 - $x0) - [lindex $values 0]}
+}
+
+# Return the mean clock arrival at the registers of an engine's port on the
+# top, from the registers' arrivals at one corner; the port module carries the
+# engine's number
+proc port_register_mean {name sinks} {
+  regexp {(\d+)$} $name -> index
+  set arrivals {}
+  dict for {pin arrival} $sinks {
+    if {[string match "u_engine_port$index.*" [get_full_name $pin]]} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "settings.tcl: no registers in the port of $name"
+  }
+  list [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}] [llength $arrivals]
+}
+
+# Write the clock latency and skew of both clocks at each corner, and for each
+# engine the arrival at its registers, as its view gives it, against the
+# registers of its port on the top
+proc report_clock_tree {file} {
+  global corners clock_port register_clock_port engine ram_masters
+  read_engine_insertion
+  set report [open $file w]
+  foreach corner $corners {
+    set mean [mean_clock_arrival $clock_port $corner]
+    foreach clock [list $clock_port $register_clock_port] {
+      set arrivals {}
+      dict for {pin arrival} [dict get [::clock_arrival::sinks $clock] $corner] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] ni $ram_masters} {
+          lappend arrivals $arrival
+        }
+      }
+      puts $report [format "%s: %s at the registers: mean %.1f ps, %.1f to %.1f ps over %d registers" $corner \
+        $clock [mean_clock_arrival $clock $corner] [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+    }
+    set sinks [dict get [::clock_arrival::sinks $clock_port] $corner]
+    foreach inst [get_cells -filter "ref_name == $engine"] {
+      set name [get_full_name $inst]
+      lassign [port_register_mean $name $sinks] outside count
+      set pin_arrival [clock_arrival $name/clk $corner]
+      set inside [expr {$pin_arrival + [engine_insertion $name/clk $corner]}]
+      puts $report [format "%s: %s/clk %.1f ps, its registers %.1f ps, the %d registers of its port %.1f ps (%+.1f)" \
+        $corner $name $pin_arrival $inside $count $outside [expr {$inside - $outside}]]
+    }
+    foreach command [list "report_clock_latency -scenes $corner -digits 1" \
+        "report_clock_skew -scenes $corner -digits 1" "report_clock_skew -hold -scenes $corner -digits 1"] {
+      with_output_to_variable text $command
+      puts $report $text
+    }
+  }
+  close $report
+}
+
+# Write a stage's timing reports and figures: cells without blocks, taps and
+# fillers, utilization, and setup and hold at both corners
+proc report_stage_figures {out stage} {
+  global corners tap_cell
+  report_checks -path_delay max -scenes ss -group_path_count 20 -fields {fanout cap slew} \
+    -digits 1 > $out/setup_ss.rpt
+  report_checks -path_delay min -scenes ff -group_path_count 20 -digits 1 > $out/hold_ff.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![$master isFiller] && [$master getName] ne $tap_cell} {
+      incr cells
+      set cell_area [expr {$cell_area + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
+  set figures [open $out/$stage.figures w]
+  puts $figures "cells $cells"
+  puts $figures "cell_area_um2 $cell_area"
+  puts $figures "utilization [expr {($cell_area + $macro_area) / $core_area}]"
+  foreach corner $corners {
+    puts $figures "setup_wns_${corner}_ps [sta::worst_slack -max -scene $corner]"
+    puts $figures "setup_tns_${corner}_ps [sta::total_negative_slack -max -scene $corner]"
+    puts $figures "hold_wns_${corner}_ps [sta::worst_slack -min -scene $corner]"
+    puts $figures "hold_tns_${corner}_ps [sta::total_negative_slack -min -scene $corner]"
+  }
+  close $figures
+  report_design_area
 }

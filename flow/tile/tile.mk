@@ -1,15 +1,24 @@
-# Tile floorplan and placement, included by the top Makefile
+# Tile flow, included by the top Makefile
 
-TILE_FLOW := $(wildcard flow/tile/*.tcl) flow/engine/scan_swap.tcl
+TILE_FLOW := $(addprefix flow/tile/,settings.tcl floorplan.tcl pins.tcl pdn.tcl place.tcl scan_stitch.tcl) \
+	flow/engine/scan_swap.tcl
+TILE_CTS_FLOW := $(addprefix flow/tile/,settings.tcl cts.tcl)
+TILE_ROUTE_FLOW := $(addprefix flow/tile/,settings.tcl route.tcl)
+TILE_FINISH_FLOW := $(addprefix flow/tile/,settings.tcl finish.tcl)
 
 # The engine's abstract and timing views; another folder with the same files
 # can stand in for them (make ENGINE_VIEW_DIR=...)
 ENGINE_VIEW_DIR ?= $(ENGINE_BUILD)/views
 TILE_ENGINE_VIEWS := $(ENGINE_VIEW_DIR)/bru_engine.lef $(foreach corner,ss tt ff,$(ENGINE_VIEW_DIR)/bru_engine_$(corner).lib)
+TILE_ENGINE_FIGURES := $(foreach corner,ss ff,$(ENGINE_VIEW_DIR)/bru_engine_$(corner).figures)
 
-export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR
+# Abstracts of the tile's RAMs for the GDS, which stay empty cells
+TILE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 
-.PHONY: floorplan-tile place-tile picture-tile early-tile clean-tile
+export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF
+
+.PHONY: floorplan-tile place-tile cts-tile route-tile finish-tile gds-tile signoff-tile \
+	picture-tile early-tile clean-tile
 
 # Tile floorplan, pins, power grid and scan swap
 $(TILE_BUILD)/stamps/floorplan: FORCE $(TILE_BUILD)/1_synth/bru_tile.v $(TILE_FLOW) $(TILE_FLOW_SDC) \
@@ -37,6 +46,67 @@ $(TILE_BUILD)/3_place/bru_tile.odb: $(TILE_BUILD)/stamps/place
 
 place-tile: $(TILE_BUILD)/3_place/bru_tile.odb
 
+# Tile clock trees, the engines' clock trunk and repair
+$(TILE_BUILD)/stamps/cts: FORCE $(TILE_BUILD)/3_place/bru_tile.odb $(TILE_CTS_FLOW) $(TILE_FLOW_SDC) \
+		$(TILE_ENGINE_VIEWS) $(TILE_ENGINE_FIGURES)
+	$(call content_stamp,$(TILE_BUILD)/3_place/bru_tile.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(PNR_VERSION) $(ENGINE_VIEW_DIR))
+
+$(TILE_BUILD)/4_cts/bru_tile.odb: $(TILE_BUILD)/stamps/cts
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/tile/cts.tcl,$(@D)/cts.log)
+	$(call flow_log_check,$(@D)/cts.log)
+	@grep -E "^cts\.tcl:" $(@D)/cts.log
+	@cat $(@D)/cts.figures
+
+cts-tile: $(TILE_BUILD)/4_cts/bru_tile.odb
+
+# Tile global and detailed routing, fill and repair on the global routes
+$(TILE_BUILD)/stamps/route: FORCE $(TILE_BUILD)/4_cts/bru_tile.odb $(TILE_ROUTE_FLOW) $(TILE_FLOW_SDC)
+	$(call content_stamp,$(TILE_BUILD)/4_cts/bru_tile.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(ROUTE_THREADS) $(PNR_VERSION))
+
+$(TILE_BUILD)/5_route/bru_tile.odb: $(TILE_BUILD)/stamps/route
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/tile/route.tcl,$(@D)/route.log)
+	$(call flow_log_check,$(@D)/route.log)
+	@grep -E "^route\.tcl:" $(@D)/route.log
+	@cat $(@D)/global.figures $(@D)/route.figures
+
+route-tile: $(TILE_BUILD)/5_route/bru_tile.odb
+
+# Tile final database, DEF, netlist, parasitics and constraints
+$(TILE_BUILD)/stamps/finish: FORCE $(TILE_BUILD)/5_route/bru_tile.odb $(TILE_FINISH_FLOW) $(TILE_FLOW_SDC)
+	$(call content_stamp,$(TILE_BUILD)/5_route/bru_tile.def $(filter-out %.odb,$^),$(THREADS) $(PNR_VERSION))
+
+$(TILE_BUILD)/6_final/bru_tile.odb: $(TILE_BUILD)/stamps/finish
+	@mkdir -p $(@D)
+	$(call place_and_route,flow/tile/finish.tcl,$(@D)/finish.log)
+	$(call flow_log_check,$(@D)/finish.log)
+	@cat $(@D)/final.figures
+
+finish-tile: $(TILE_BUILD)/6_final/bru_tile.odb
+
+# Tile GDS: the final DEF streamed with the kit's cell layouts, the engine
+# left empty, and then the engine's own GDS put into its cell
+ENGINE_GDS := $(ENGINE_BUILD)/6_final/bru_engine.gds
+
+$(TILE_BUILD)/stamps/gds: FORCE $(TILE_BUILD)/6_final/bru_tile.odb scripts/merge_gds.py scripts/merge_block_gds.py \
+		$(KLAYOUT_TECH) $(CELL_GDS) $(ENGINE_GDS)
+	$(call content_stamp,$(TILE_BUILD)/6_final/bru_tile.def $(filter-out %.odb,$^))
+
+$(TILE_BUILD)/6_final/bru_tile.gds: $(TILE_BUILD)/stamps/gds
+	python3 scripts/merge_gds.py --def $(TILE_BUILD)/6_final/bru_tile.def --top bru_tile \
+	  --technology $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_RAM_LEFS) $(abspath $(ENGINE_VIEW_DIR)/bru_engine.lef) \
+	  --gds $(CELL_GDS) --allow-empty 'fake.*|bru_engine' --out $(TILE_BUILD)/6_final/bru_tile_cells.gds
+	python3 scripts/merge_block_gds.py --gds $(TILE_BUILD)/6_final/bru_tile_cells.gds --top bru_tile \
+	  --block bru_engine=$(ENGINE_GDS) --allow-empty 'fake.*' --out $@
+
+gds-tile: $(TILE_BUILD)/6_final/bru_tile.gds
+
+# Sign-off of the routed tile, every check; it needs the engine's own whole
+# run on the same engine GDS, and a whole run takes a while
+signoff-tile: $(TILE_BUILD)/6_final/bru_tile.gds $(TILE_BUILD)/1_synth/bru_tile.v $(RAM_LIBS)
+	signoff run signoff/bru_tile.toml -D engine_views=$(ENGINE_VIEW_DIR) -D tile_build=$(TILE_BUILD) -j $(SIGNOFF_JOBS)
+
 # Layout picture of the placed tile
 $(TILE_BUILD)/3_place/bru_tile.png: $(TILE_BUILD)/3_place/bru_tile.odb flow/tile/picture.tcl
 	PICTURE_DEF=$(TILE_BUILD)/3_place/bru_tile.def PICTURE_OUT=$@ \
@@ -49,4 +119,5 @@ early-tile: $(TILE_BUILD)/3_place/bru_tile.odb
 	signoff run signoff/bru_tile.toml -D engine_views=$(ENGINE_VIEW_DIR) --early $(TILE_BUILD)/3_place/bru_tile.def
 
 clean-tile:
-	rm -rf $(TILE_BUILD)/2_floorplan $(TILE_BUILD)/3_place $(TILE_BUILD)/stamps/floorplan $(TILE_BUILD)/stamps/place
+	rm -rf $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(TILE_BUILD)/$(stage)) \
+	  $(foreach stage,floorplan place cts route finish gds,$(TILE_BUILD)/stamps/$(stage))
