@@ -112,7 +112,13 @@ $(TILE_BUILD)/3_place/bru_tile.png: $(TILE_BUILD)/3_place/bru_tile.odb flow/tile
 	PICTURE_DEF=$(TILE_BUILD)/3_place/bru_tile.def PICTURE_OUT=$@ \
 	  $(call picture,flow/tile/picture.tcl,$(TILE_BUILD)/3_place/picture.log)
 
-picture-tile: $(TILE_BUILD)/3_place/bru_tile.png
+picture-tile: $(TILE_BUILD)/3_place/bru_tile.png doc/images/bru_tile_routed.png
+
+# Layout picture of the routed tile, which the README shows
+doc/images/bru_tile_routed.png: $(TILE_BUILD)/6_final/bru_tile.odb flow/tile/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_DEF=$(TILE_BUILD)/6_final/bru_tile.def PICTURE_OUT=$@ PICTURE_RESOLUTION=0.75 \
+	  $(call picture,flow/tile/picture.tcl,$(TILE_BUILD)/6_final/picture.log)
 
 # Sign-off's early checks on the placed tile
 early-tile: $(TILE_BUILD)/3_place/bru_tile.odb
