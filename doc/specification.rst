@@ -428,3 +428,14 @@ engine    place       rotation ports face
 2         north-east  MY       west, south end
 3         south-east  R180     west, north end
 ========= =========== ======== =================
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen. The outlines above come from the frozen
+RTL's synthesized area: the engine at 54% starting utilization in the
+tile's half height, and the tile at 2:1 from four engines, the spine and
+channels of at most 12 um, in whole bump pitches. A later RTL change needs a
+reason from a report, a review or a failing test. The multiplier's change
+after closure (a product of exactly ``q`` leaves as 0) is applied as an ECO
+on the closed engine, with the RTL change as a patch in ``eco/``.
