@@ -48,7 +48,12 @@ Known weaknesses
 
 * The RTL's assertions can fire in the first two clock edges of a two-state
   simulation that starts from random register values, before the reset
-  synchronizer asserts. Four-state runs and runs from zeros are clean.
+  synchronizer asserts. Four-state runs and runs from zeros are clean. The
+  engine's bank and schedule checks were moved into
+  ``tests/assertions/bru_engine_checks.sv`` for that reason, because the
+  tile's gate-level runs simulate the engine as its RTL. One check is still
+  in the engine's RTL (``bru_twiddle``, a table written and read in one
+  cycle) and fails those runs from an all-ones start.
 * The engine bench never sends more beats than a phase takes, and never
   sends a sum in the same cycle as its product.
 * The benches do not check ``scan_out``. Scan shift through every chain is

@@ -237,3 +237,32 @@ Not checked or weak
 * The static drop and the tile's power were not judged.
 * The tile holds the engine of ``runs/2026-12-25-engine-route.rst``, not the
   engine after the multiplier ECO.
+
+Second sign-off
+---------------
+
+The engine's bank and schedule assertions moved out of its RTL into
+checkers that the project's own benches bind, and the power workload now
+runs ``clk_reg`` at 5 ns (``+reg_ns=5.0``). The committed flow, with the
+floorplan's three changes, rebuilt the signed-off layout byte for byte
+(same DEF and GDS checksums). The whole sign-off was run again on it::
+
+    PASS  power, ir, slack, clocks, electrical, drc, lvs, routing, levels, ...
+    OPEN  gatesim      0 of 16 items passed
+            fail synth/test=workload: fails from ones: %Error: bru_twiddle.sv:146:
+              Assertion failed ... bru_twiddle: table 1 written and read in one cycle
+    OPEN  record       runs/signoff.csv has no row for bru_tile
+
+========================= ==================== ====================
+figure                    first run            second run
+========================= ==================== ====================
+setup slack, SS           +31.5 ps             +31.5 ps
+hold slack, FF            +2.1 ps              +2.1 ps
+power at TT               not judged           102.9 mW
+static drop               not judged           1.51% (limit 1.75%)
+gatesim                   fails, every start   fails from all ones only
+========================= ==================== ====================
+
+The random starts now pass. The all-ones start still stops on the one
+assertion left in the engine's RTL, which checks before any reset has
+arrived; it goes the way of the others next.
