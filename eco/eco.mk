@@ -7,7 +7,7 @@ ECO_BUILD := $(BUILD)/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_ENGINE_BUILD := $(ECO_BUILD)/bru_engine
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_COPIED_FOLDERS := rtl/lib rtl/engine rtl/macros tests/unit/engine
+ECO_COPIED_FOLDERS := rtl/lib rtl/engine rtl/macros tests/unit/engine tests/assertions
 ECO_COPIED := $(ECO_COPIED_FOLDERS) rtl/bru_pkg.sv tb/bru_engine_tb.sv model/bru_model.py model/gen_engine_cases.py model/test_model.py
 ECO_COPIED_FILES := $(sort $(filter-out %/__pycache__,$(wildcard $(addsuffix /*,$(ECO_COPIED_FOLDERS)))) $(filter-out $(ECO_COPIED_FOLDERS),$(ECO_COPIED)))
 ECO_ENGINE_RTL := $(addprefix $(ECO_SRC)/,$(ENGINE_RTL))
@@ -147,3 +147,80 @@ SIGNOFF_RECORD ?=
 
 signoff-eco-engine: eco-engine $(ECO_ENGINE_BUILD)/3_edit/frozen.toml $(FROZEN_ENGINE)/bru_engine.odb $(ENGINE_RAM_LIBS)
 	signoff run signoff/bru_engine_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bru_engine_eco $(SIGNOFF_RECORD)
+
+# Tile reassembly with the ECO'd engine
+
+# The frozen tile's final database stays as make builds it. The ECO re-times a
+# copy of it with the ECO'd engine's views in all four places; another build of
+# the frozen tile can stand in (make FROZEN_TILE_BUILD=...).
+FROZEN_TILE_BUILD ?= $(TILE_BUILD)
+FROZEN_TILE := $(FROZEN_TILE_BUILD)/6_final
+ECO_TILE_BUILD := $(ECO_BUILD)/bru_tile
+ECO_ENGINE_VIEW_DIR := $(ECO_ENGINE_BUILD)/views
+ECO_ENGINE_GDS := $(ECO_ENGINE_BUILD)/6_final/bru_engine.gds
+
+# Slack in ps below which the reassembled tile is repaired
+ECO_TILE_MARGIN ?= 0
+
+export FROZEN_TILE ECO_TILE_BUILD ECO_TILE_MARGIN
+
+.PHONY: eco-cases-tile eco-finish-tile eco-gds-tile eco-tile signoff-eco-tile
+
+# The tile's cases regenerated from the patched model in the copy; the bench
+# reads the committed ones, so both must be equal
+$(ECO_BUILD)/stamps/tile_cases: FORCE $(ECO_SRC)/patched model/gen_tile_cases.py $(wildcard tests/cases/tile/*)
+	$(call content_stamp,$(ECO_SRC)/model/bru_model.py $(filter-out FORCE %/patched,$^))
+
+$(ECO_SRC)/tile_cases: $(ECO_BUILD)/stamps/tile_cases
+	cp model/gen_tile_cases.py $(ECO_SRC)/model/
+	rm -rf $(ECO_SRC)/tests/cases/tile
+	python3 $(ECO_SRC)/model/gen_tile_cases.py | tail -1
+	diff -r -q tests/cases/tile $(ECO_SRC)/tests/cases/tile \
+	  || { echo "eco-cases-tile: the patched model changes the tile's cases"; exit 1; }
+	@echo "eco-cases-tile: the $(words $(wildcard tests/cases/tile/*)) tile case files are unchanged under the patched model"
+	@touch $@
+
+eco-cases-tile: $(ECO_SRC)/tile_cases
+
+# Reassembly: the frozen routes extracted and timed with the new views, and
+# repaired only where they fail. The engine's abstract must be the frozen one.
+$(ECO_BUILD)/stamps/tile: FORCE $(FROZEN_TILE)/bru_tile.odb $(ECO_ENGINE_VIEWS) eco/tile.tcl flow/tile/settings.tcl \
+		$(TILE_FLOW_SDC) $(TILE_RAM_LIBS)
+	$(call content_stamp,$(FROZEN_TILE)/bru_tile.def $(wildcard $(ECO_ENGINE_VIEW_DIR)/*.figures) \
+	  $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(ROUTE_THREADS) $(PNR_VERSION) $(ECO_TILE_MARGIN))
+
+$(ECO_TILE_BUILD)/6_final/bru_tile.odb $(ECO_TILE_BUILD)/6_final/frozen.toml &: $(ECO_BUILD)/stamps/tile
+	@mkdir -p $(@D)
+	cmp $(ENGINE_VIEW_DIR)/bru_engine.lef $(ECO_ENGINE_VIEW_DIR)/bru_engine.lef \
+	  || { echo "eco-tile: the ECO'd engine's abstract differs from the frozen tile's"; exit 1; }
+	ENGINE_VIEW_DIR=$(ECO_ENGINE_VIEW_DIR) $(call place_and_route,eco/tile.tcl,$(@D)/tile.log)
+	$(call flow_log_check,$(@D)/tile.log)
+	@grep -E "^tile\.tcl:" $(@D)/tile.log
+	@cat $(@D)/final.figures
+	@if cmp -s $(FROZEN_TILE)/bru_tile.def $(@D)/bru_tile.def; then \
+	  echo "eco-tile: the reassembled DEF equals the frozen tile's, so no cell, pin or wire changed"; \
+	else echo "eco-tile: the reassembled DEF differs from the frozen tile's, and frozen.toml lists the changed cells"; fi
+
+eco-finish-tile: $(ECO_TILE_BUILD)/6_final/bru_tile.odb
+
+# GDS of the reassembled tile, with the ECO'd engine's GDS in its cell
+$(ECO_BUILD)/stamps/tile_gds: FORCE $(ECO_TILE_BUILD)/6_final/bru_tile.odb scripts/merge_gds.py scripts/merge_block_gds.py \
+		$(KLAYOUT_TECH) $(CELL_GDS) $(ECO_ENGINE_GDS)
+	$(call content_stamp,$(ECO_TILE_BUILD)/6_final/bru_tile.def $(filter-out %.odb,$^))
+
+$(ECO_TILE_BUILD)/6_final/bru_tile.gds: $(ECO_BUILD)/stamps/tile_gds
+	python3 scripts/merge_gds.py --def $(ECO_TILE_BUILD)/6_final/bru_tile.def --top bru_tile \
+	  --technology $(KLAYOUT_TECH) --lef $(TECH_LEF) $(CELL_LEFS) $(TILE_RAM_LEFS) $(abspath $(ECO_ENGINE_VIEW_DIR)/bru_engine.lef) \
+	  --gds $(CELL_GDS) --allow-empty 'fake.*|bru_engine' --out $(ECO_TILE_BUILD)/6_final/bru_tile_cells.gds
+	python3 scripts/merge_block_gds.py --gds $(ECO_TILE_BUILD)/6_final/bru_tile_cells.gds --top bru_tile \
+	  --block bru_engine=$(ECO_ENGINE_GDS) --allow-empty 'fake.*' --out $@
+
+eco-gds-tile: $(ECO_TILE_BUILD)/6_final/bru_tile.gds
+
+eco-tile: $(ECO_TILE_BUILD)/6_final/bru_tile.gds $(ECO_SRC)/tile_cases
+
+# Sign-off of the reassembled tile, every check; it needs the ECO'd engine's
+# own whole run on the same GDS and patched RTL, and a whole run takes a while
+signoff-eco-tile: eco-tile $(ECO_TILE_BUILD)/6_final/frozen.toml $(FROZEN_TILE_BUILD)/1_synth/bru_tile.v $(RAM_LIBS)
+	signoff run signoff/bru_tile_eco.toml -D frozen_tile=$(FROZEN_TILE_BUILD) -j $(SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/bru_tile_eco $(SIGNOFF_RECORD)

@@ -153,6 +153,37 @@ flat-timing-shift: flat-timing-inputs $(RAM_LIBS)
 	@mkdir -p $(FLAT_BUILD)
 	$(call flat_extracted,shift,$(TILE_SHIFT_SDC))
 
+# The same on the tile and engine after the engine ECO, from their own
+# sign-off folders
+FLAT_ECO_BUILD := $(CHECKS_BUILD)/flat_eco
+FLAT_ECO_ENGINE_OUT := $(BUILD)/signoff/bru_engine_eco
+FLAT_ECO_TILE_OUT := $(BUILD)/signoff/bru_tile_eco
+FLAT_ECO_INPUTS := $(FLAT_ECO_ENGINE_OUT)/layout/final.v $(FLAT_ECO_TILE_OUT)/layout/final.v \
+	$(foreach corner,SS FF,$(FLAT_ECO_ENGINE_OUT)/parasitics/$(corner).spef $(FLAT_ECO_TILE_OUT)/parasitics/$(corner).spef)
+flat_extracted_eco = \
+	FLAT_PARASITICS=extracted FLAT_CLOCKS=propagated \
+	FLAT_ENGINE_NETLIST=$(FLAT_ECO_ENGINE_OUT)/layout/final.v FLAT_TILE_NETLIST=$(FLAT_ECO_TILE_OUT)/layout/final.v \
+	FLAT_ENGINE_SPEF_SS=$(FLAT_ECO_ENGINE_OUT)/parasitics/SS.spef FLAT_ENGINE_SPEF_FF=$(FLAT_ECO_ENGINE_OUT)/parasitics/FF.spef \
+	FLAT_TILE_SPEF_SS=$(FLAT_ECO_TILE_OUT)/parasitics/SS.spef FLAT_TILE_SPEF_FF=$(FLAT_ECO_TILE_OUT)/parasitics/FF.spef \
+	$(call flat_timing,$(1),$(2),$(FLAT_ECO_BUILD))
+
+.PHONY: flat-timing-eco flat-timing-eco-inputs flat-timing-eco-func flat-timing-eco-shift
+
+flat-timing-eco: flat-timing-eco-func flat-timing-eco-shift
+
+flat-timing-eco-inputs:
+	@for path in $(FLAT_ECO_INPUTS); do \
+	  if [ ! -f $$path ]; then echo "flat-timing-eco: FAIL no $$path; run the ECO sign-off in full at both levels first"; exit 1; fi; \
+	done
+
+flat-timing-eco-func: flat-timing-eco-inputs $(RAM_LIBS)
+	@mkdir -p $(FLAT_ECO_BUILD)
+	$(call flat_extracted_eco,func,$(TILE_SDC))
+
+flat-timing-eco-shift: flat-timing-eco-inputs $(RAM_LIBS)
+	@mkdir -p $(FLAT_ECO_BUILD)
+	$(call flat_extracted_eco,shift,$(TILE_SHIFT_SDC))
+
 # The same script on the placed levels, with parasitics estimated from the
 # placement and ideal clocks, because nothing is routed at both levels yet
 FLAT_PLACED := $(CHECKS_BUILD)/flat_placed
