@@ -30,9 +30,9 @@ the engines were moved onto the tracks: RAMs that stand back to back are 10 nm
 apart after the site snap (Metal Spacing markers on M1 to M4 between their
 outlines), and the ciphertext and result pins in the engine channels lie under
 the M6 straps, because the pins are placed before the grid (shorts with VDD
-and VSS on M6 at x = 0 and 450 um). The run below used a copy of the floorplan
-script with three changes, which ``flow/tile/floorplan.tcl`` does not have
-yet, so ``make route-tile`` still stops at DRT-0073:
+and VSS on M6 at x = 0 and 450 um). The run below was made with three
+changes to the floorplan, which ``flow/tile/floorplan.tcl`` now has; ``make
+gds-tile`` rebuilds the signed-off DEF and GDS with the same checksums:
 
 =============================== ============================================
 change                          effect
@@ -216,18 +216,14 @@ outside the layout:
   103 mW at TT.
 * mutants: the row was stale and has since been removed; the score was 26 of
   30 caught.
-* record: ``runs/signoff.csv`` has no row for the tile. The layout came from
-  a floorplan that the flow does not have yet, so its figures were not
-  recorded.
+* record: ``runs/signoff.csv`` has no row for the tile, as no whole run has
+  been made with ``--record``.
 
 The open items are in ``signoff/pending``.
 
 Not checked or weak
 -------------------
 
-* ``make route-tile`` fails on the committed floorplan until the three
-  changes above are made there, so no build of the committed flow reaches
-  routing yet.
 * The worst hold, +2.1 ps at sign-off, is the key port's scan links behind
   the late lane branches; a tree that gives each channel its own clock gate
   would remove the tail.
@@ -247,11 +243,20 @@ runs ``clk_reg`` at 5 ns (``+reg_ns=5.0``). The committed flow, with the
 floorplan's three changes, rebuilt the signed-off layout byte for byte
 (same DEF and GDS checksums). The whole sign-off was run again on it::
 
-    PASS  power, ir, slack, clocks, electrical, drc, lvs, routing, levels, ...
-    OPEN  gatesim      0 of 16 items passed
-            fail synth/test=workload: fails from ones: %Error: bru_twiddle.sv:146:
-              Assertion failed ... bru_twiddle: table 1 written and read in one cycle
-    OPEN  record       runs/signoff.csv has no row for bru_tile
+    FAIL  power        4 of 5 items passed, 466 s
+            fail pending/period/clk_reg: nothing fails under the pending row bru_tile:power:period/clk_reg: remove the row
+    FAIL  ir           2 of 3 items passed, 811 s
+            fail pending/*: nothing fails under the pending row bru_tile:ir: remove the row
+    OPEN  gatesim      0 of 16 items passed, 994 s
+            fail synth/test=workload: fails from ones: %Error: bru_twiddle.sv:146: Assertion failed
+              in bru_tile_tb.dut.u_u_engine0.u_twiddle.g_table[1]: bru_twiddle: table 1 written and read in one cycle
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL bru_tile (not signed off): 26 passed; failed: power, ir; open: gatesim, record
+
+Power and ir failed only on the pending rows of the first run, which are
+removed now; every other item of both passed (drop/VDD 1.51% at
+``u_engine2``, drop/VSS 1.24% at ``u_engine1``). The pending rows now hold
+the two checks that the run left open, and every other check passed.
 
 ========================= ==================== ====================
 figure                    first run            second run
