@@ -23,3 +23,19 @@ bru_engine_eco,setup_slack_ns,0.037556
 bru_engine_eco,synth_cells,18442
 bru_engine_eco,timed_endpoints,14158
 bru_engine_eco,wire_length_um,157163
+bru_tile_eco,bench_step_cycles,7169
+bru_tile_eco,bench_steps_from_ns,36657
+bru_tile_eco,bench_steps_to_ns,81350
+bru_tile_eco,cell_area_um2,4507.84
+bru_tile_eco,core_area_um2,101084
+bru_tile_eco,die_area_um2,101250
+bru_tile_eco,excepted_endpoints,388
+bru_tile_eco,exceptions,16
+bru_tile_eco,hold_slack_ns,0.002091
+bru_tile_eco,max_delays_ns,0.909
+bru_tile_eco,period_ns,0.909
+bru_tile_eco,power_mw,103.523
+bru_tile_eco,setup_slack_ns,0.031534
+bru_tile_eco,synth_cells,22329
+bru_tile_eco,timed_endpoints,28976
+bru_tile_eco,wire_length_um,396857
