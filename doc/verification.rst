@@ -49,11 +49,14 @@ Known weaknesses
 * The RTL's assertions can fire in the first two clock edges of a two-state
   simulation that starts from random register values, before the reset
   synchronizer asserts. Four-state runs and runs from zeros are clean. The
-  engine's bank and schedule checks were moved into
-  ``tests/assertions/bru_engine_checks.sv`` for that reason, because the
-  tile's gate-level runs simulate the engine as its RTL. One check is still
-  in the engine's RTL (``bru_twiddle``, a table written and read in one
-  cycle) and fails those runs from an all-ones start.
+  engine's RTL therefore holds no assertion: its bank, schedule, address
+  and twiddle checks are in ``tests/assertions/bru_engine_checks.sv``,
+  bound into the engine by the project's own benches, because the tile's
+  gate-level runs in sign-off simulate the engine as its RTL. Those
+  gate-level runs therefore carry none of the engine's checks. The twiddle
+  check (a table word written in the cycle that reads its table) is seen
+  to fire on a bad input by ``tests/unit/engine/bru_twiddle_collision_tb.sv``
+  in ``tests/unit/engine/run.sh``.
 * The engine bench never sends more beats than a phase takes, and never
   sends a sum in the same cycle as its product.
 * The benches do not check ``scan_out``. Scan shift through every chain is

@@ -138,14 +138,6 @@ module bru_twiddle (
     end
 
     assign data_held[table_index] = held;
-
-    // Check that a write never meets a read
-    always_ff @(posedge clk) begin
-      if (!reset) begin
-        assert (!(is_table_write && is_table_read))
-          else $error("bru_twiddle: table %0d written and read in one cycle", table_index);
-      end
-    end
   end
 
   // Select the lanes, aligned with the registered read data

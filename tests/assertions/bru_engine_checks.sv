@@ -90,7 +90,28 @@ module bru_ntt_agu_checks (
 
 endmodule
 
+module bru_twiddle_checks (
+  input logic       clk,
+  input logic       reset,
+  input logic       word_write,
+  input logic [10:0] write_address,
+  input logic       read_held,
+  input logic [2:0] inverse_line
+);
+
+  // Check that a table word is never written in the cycle that reads its
+  // table: the forward table is RAM 0 and the inverse table RAM 1
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(word_write && read_held && write_address[10] == inverse_line[0]))
+        else $error("bru_twiddle: table %0d written and read in one cycle", write_address[10]);
+    end
+  end
+
+endmodule
+
 // Bind the checkers into every copy of the engine
 bind bru_engine bru_engine_bank_checks u_bank_checks (.*);
 bind bru_engine_ctrl bru_engine_schedule_checks #(.READ_TO_WRITE(READ_TO_WRITE)) u_schedule_checks (.*);
 bind bru_ntt_agu bru_ntt_agu_checks u_agu_checks (.*);
+bind bru_twiddle bru_twiddle_checks u_twiddle_checks (.*);

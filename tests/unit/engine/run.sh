@@ -1,5 +1,6 @@
 #!/bin/bash
-# Engine unit benches in Verilator: lint, multiplier, and the four phases at both ends of q
+# Engine unit benches in Verilator: lint, multiplier, the four phases at both
+# ends of q, and the twiddle checker on a bad input
 #
 # run.sh [BUILD_DIR]
 set -uo pipefail
@@ -72,6 +73,19 @@ if build_bench phases bru_engine_phases_tb "${rtl[@]}" tests/assertions/bru_engi
   done
 else
   record phases 1
+fi
+
+# The twiddle checker must stop a bench that writes a table in the cycle that
+# reads it
+if build_bench collision bru_twiddle_collision_tb rtl/lib/bru_clock_gate.sv \
+     rtl/macros/ICGx1_ASAP7_75t_R.sv rtl/lib/bru_ram_twiddle.sv rtl/macros/fakeram_256x128.sv \
+     rtl/engine/bru_twiddle.sv tests/assertions/bru_engine_checks.sv "$here/bru_twiddle_collision_tb.sv"; then
+  echo "run.sh: running the twiddle collision"
+  "$build/collision/collision" > "$build/collision.log" 2>&1
+  grep -q 'Assertion failed.*table 0 written and read in one cycle' "$build/collision.log"
+  record "twiddle checker fires on a collision" $?
+else
+  record "twiddle checker fires on a collision" 1
 fi
 
 echo "$passed passed, $failed failed"
