@@ -232,9 +232,11 @@ picture-engine: doc/images/bru_engine_placed.png
 
 # Sign-off of the routed engine, every check; a whole run takes a while
 SIGNOFF_JOBS ?= $(THREADS)
+# give SIGNOFF_RECORD=--record on the run that renews runs/signoff.csv
+SIGNOFF_RECORD ?=
 
 signoff-engine: $(ENGINE_BUILD)/6_final/bru_engine.gds $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_RAM_LIBS)
-	signoff run signoff/bru_engine.toml -j $(SIGNOFF_JOBS)
+	signoff run signoff/bru_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
 
 # Sign-off's early checks on the placed engine
 early-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
@@ -299,3 +301,42 @@ include scripts/checks.mk
 
 # Engine ECO
 -include eco/eco.mk
+
+# Both levels from RTL to GDS, their whole sign-off in turn (the tile's needs
+# the engine's run), and the project's own checks on the results
+.PHONY: signoff signoff-checks handoff handoff-eco
+
+signoff:
+	$(MAKE) signoff-engine
+	$(MAKE) signoff-tile
+	$(MAKE) signoff-checks
+
+signoff-checks: checks check-floorplan-engine check-ram-power-engine check-ram-power-tile \
+	flat-timing scan-links
+
+# Hand-off views of each level in build/handoff/LEVEL: GDS, abstract, timing
+# views of each corner, netlist, parasitics, constraints of both modes, and
+# for the engine its sign-off configuration with the port budgets; each
+# folder lists its files' checksums in SHA256SUMS
+HANDOFF := $(BUILD)/handoff
+# $(call handoff_folder,FOLDER,FILES)
+handoff_folder = \
+	rm -rf $(1) && mkdir -p $(1) && cp $(2) $(1)/ && (cd $(1) && sha256sum * > SHA256SUMS) \
+	&& echo "handoff: $(1): $$(ls $(1) | wc -l) files"
+
+handoff: $(ENGINE_BUILD)/6_final/bru_engine.gds $(ENGINE_VIEWS) $(TILE_BUILD)/6_final/bru_tile.gds $(TILE_VIEWS)
+	$(call handoff_folder,$(HANDOFF)/bru_engine,$(ENGINE_BUILD)/6_final/bru_engine.gds \
+	  $(ENGINE_BUILD)/6_final/bru_engine.v $(ENGINE_BUILD)/6_final/bru_engine.spef $(ENGINE_VIEWS) \
+	  $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) signoff/bru_engine.toml)
+	$(call handoff_folder,$(HANDOFF)/bru_tile,$(TILE_BUILD)/6_final/bru_tile.gds \
+	  $(TILE_BUILD)/6_final/bru_tile.v $(TILE_BUILD)/6_final/bru_tile.spef $(TILE_VIEWS) \
+	  $(TILE_SDC) $(TILE_SHIFT_SDC))
+
+# The same after the engine ECO
+handoff-eco: $(ECO_ENGINE_GDS) $(ECO_ENGINE_VIEWS) $(ECO_TILE_BUILD)/6_final/bru_tile.gds $(ECO_TILE_VIEWS)
+	$(call handoff_folder,$(HANDOFF)/bru_engine_eco,$(ECO_ENGINE_GDS) \
+	  $(ECO_ENGINE_BUILD)/6_final/bru_engine.v $(ECO_ENGINE_BUILD)/6_final/bru_engine.spef $(ECO_ENGINE_VIEWS) \
+	  $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) signoff/bru_engine.toml)
+	$(call handoff_folder,$(HANDOFF)/bru_tile_eco,$(ECO_TILE_BUILD)/6_final/bru_tile.gds \
+	  $(ECO_TILE_BUILD)/6_final/bru_tile.v $(ECO_TILE_BUILD)/6_final/bru_tile.spef $(ECO_TILE_VIEWS) \
+	  $(TILE_SDC) $(TILE_SHIFT_SDC))

@@ -141,10 +141,7 @@ $(ECO_ENGINE_BUILD)/equivalence/pass: $(ECO_BUILD)/stamps/equivalence
 
 equivalence-eco-engine: $(ECO_ENGINE_BUILD)/equivalence/pass
 
-# Sign-off of the ECO'd engine, every check, against the frozen final layout;
-# give SIGNOFF_RECORD=--record on the run that renews runs/signoff.csv
-SIGNOFF_RECORD ?=
-
+# Sign-off of the ECO'd engine, every check, against the frozen final layout
 signoff-eco-engine: eco-engine $(ECO_ENGINE_BUILD)/3_edit/frozen.toml $(FROZEN_ENGINE)/bru_engine.odb $(ENGINE_RAM_LIBS)
 	signoff run signoff/bru_engine_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bru_engine_eco $(SIGNOFF_RECORD)
 
@@ -164,7 +161,7 @@ ECO_TILE_MARGIN ?= 0
 
 export FROZEN_TILE ECO_TILE_BUILD ECO_TILE_MARGIN
 
-.PHONY: eco-cases-tile eco-finish-tile eco-gds-tile eco-tile signoff-eco-tile
+.PHONY: eco-cases-tile eco-finish-tile eco-gds-tile eco-tile eco-views-tile signoff-eco-tile
 
 # The tile's cases regenerated from the patched model in the copy; the bench
 # reads the committed ones, so both must be equal
@@ -218,6 +215,25 @@ $(ECO_TILE_BUILD)/6_final/bru_tile.gds: $(ECO_BUILD)/stamps/tile_gds
 eco-gds-tile: $(ECO_TILE_BUILD)/6_final/bru_tile.gds
 
 eco-tile: $(ECO_TILE_BUILD)/6_final/bru_tile.gds $(ECO_SRC)/tile_cases
+
+# Timing views and abstract of the reassembled tile, one session a corner,
+# with the ECO'd engine's views
+ECO_TILE_VIEWS := $(ECO_TILE_BUILD)/views/bru_tile.lef $(foreach corner,$(VIEW_CORNERS),$(ECO_TILE_BUILD)/views/bru_tile_$(word 1,$(subst :, ,$(corner))).lib)
+
+$(ECO_BUILD)/stamps/tile_views: FORCE $(ECO_TILE_BUILD)/6_final/bru_tile.odb $(TILE_FLOW_SDC) flow/tile/views.tcl \
+		flow/tile/settings.tcl $(ECO_ENGINE_VIEWS)
+	$(call content_stamp,$(ECO_TILE_BUILD)/6_final/bru_tile.def $(ECO_TILE_BUILD)/6_final/bru_tile.spef $(filter-out %.odb,$^),$(PNR_VERSION))
+
+$(ECO_TILE_VIEWS) &: $(ECO_BUILD)/stamps/tile_views
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/{:a;/\\$$/{N;ba};d}' $(TILE_FLOW_SDC) > $(@D)/bru_tile_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  TILE_BUILD=$(ECO_TILE_BUILD) ENGINE_VIEW_DIR=$(ECO_ENGINE_VIEW_DIR) \
+	  VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) VIEW_CELL_LIBS="$(call cell_libs,$(word 2,$(subst :, ,$(corner))))" \
+	  $(call place_and_route,flow/tile/views.tcl,$(@D)/views_$(word 1,$(subst :, ,$(corner))).log);)
+	@grep -h "^views\.tcl:" $(@D)/views_*.log
+
+eco-views-tile: $(ECO_TILE_VIEWS)
 
 # Sign-off of the reassembled tile, every check; it needs the ECO'd engine's
 # own whole run on the same GDS and patched RTL, and a whole run takes a while

@@ -18,7 +18,7 @@ TILE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fak
 export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile finish-tile gds-tile signoff-tile \
-	picture-tile early-tile clean-tile
+	picture-tile early-tile clean-tile views-tile
 
 # Tile floorplan, pins, power grid and scan swap
 $(TILE_BUILD)/stamps/floorplan: FORCE $(TILE_BUILD)/1_synth/bru_tile.v $(TILE_FLOW) $(TILE_FLOW_SDC) \
@@ -105,7 +105,26 @@ gds-tile: $(TILE_BUILD)/6_final/bru_tile.gds
 # Sign-off of the routed tile, every check; it needs the engine's own whole
 # run on the same engine GDS, and a whole run takes a while
 signoff-tile: $(TILE_BUILD)/6_final/bru_tile.gds $(TILE_BUILD)/1_synth/bru_tile.v $(RAM_LIBS)
-	signoff run signoff/bru_tile.toml -D engine_views=$(ENGINE_VIEW_DIR) -D tile_build=$(TILE_BUILD) -j $(SIGNOFF_JOBS)
+	signoff run signoff/bru_tile.toml -D engine_views=$(ENGINE_VIEW_DIR) -D tile_build=$(TILE_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+
+# Tile timing views and abstract for the accelerator around it, one session a
+# corner, from the flow's constraints without their drivers (a command that
+# runs on over several lines goes whole)
+TILE_VIEWS := $(TILE_BUILD)/views/bru_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/views/bru_tile_$(word 1,$(subst :, ,$(corner))).lib)
+
+$(TILE_BUILD)/stamps/views: FORCE $(TILE_BUILD)/6_final/bru_tile.odb $(TILE_FLOW_SDC) flow/tile/views.tcl flow/tile/settings.tcl \
+		$(TILE_ENGINE_VIEWS)
+	$(call content_stamp,$(TILE_BUILD)/6_final/bru_tile.def $(TILE_BUILD)/6_final/bru_tile.spef $(filter-out %.odb,$^),$(PNR_VERSION))
+
+$(TILE_VIEWS) &: $(TILE_BUILD)/stamps/views
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/{:a;/\\$$/{N;ba};d}' $(TILE_FLOW_SDC) > $(@D)/bru_tile_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) VIEW_CELL_LIBS="$(call cell_libs,$(word 2,$(subst :, ,$(corner))))" \
+	  $(call place_and_route,flow/tile/views.tcl,$(@D)/views_$(word 1,$(subst :, ,$(corner))).log);)
+	@grep -h "^views\.tcl:" $(@D)/views_*.log
+
+views-tile: $(TILE_VIEWS)
 
 # Layout picture of the placed tile
 $(TILE_BUILD)/3_place/bru_tile.png: $(TILE_BUILD)/3_place/bru_tile.odb flow/tile/picture.tcl
