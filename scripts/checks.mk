@@ -184,6 +184,66 @@ flat-timing-eco-shift: flat-timing-eco-inputs $(RAM_LIBS)
 	@mkdir -p $(FLAT_ECO_BUILD)
 	$(call flat_extracted_eco,shift,$(TILE_SHIFT_SDC))
 
+# Shift timing of every scan link with scan enable free, on sign-off's final
+# netlists and extracted parasitics, at each level and flat (design review,
+# finding 14): $(call scan_links,LEVEL,SDC,ENGINE_OUT,TILE_OUT,ENGINE_VIEWS,OUT_DIR[,TEST])
+scan_links = \
+	SCAN_LEVEL=$(1) SCAN_SDC=$(2) SCAN_OUT=$(6) SCAN_TEST=$(7) \
+	SCAN_RAM_LIBS="$(if $(filter engine,$(1)),$(ENGINE_RAM_LIBS),$(RAM_LIBS))" \
+	SCAN_ENGINE_NETLIST=$(3)/layout/final.v SCAN_TILE_NETLIST=$(4)/layout/final.v \
+	SCAN_ENGINE_SPEF_SS=$(3)/parasitics/SS.spef SCAN_ENGINE_SPEF_FF=$(3)/parasitics/FF.spef \
+	SCAN_TILE_SPEF_SS=$(4)/parasitics/SS.spef SCAN_TILE_SPEF_FF=$(4)/parasitics/FF.spef \
+	SCAN_ENGINE_LIB_SS=$(5)/bru_engine_ss.lib SCAN_ENGINE_LIB_FF=$(5)/bru_engine_ff.lib \
+	SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+	$(call place_and_route,scripts/scan_links.tcl,$(6)/scan_links_$(1)$(if $(7),_test_$(7)).log); \
+	grep -E "^(FIGURE|scan_links.tcl:)" $(6)/scan_links_$(1)$(if $(7),_test_$(7)).log
+
+SCAN_LINKS_BUILD := $(CHECKS_BUILD)/scan_links
+SCAN_LINKS_ECO_BUILD := $(CHECKS_BUILD)/scan_links_eco
+
+.PHONY: scan-links scan-links-engine scan-links-tile scan-links-flat \
+	scan-links-eco scan-links-eco-engine scan-links-eco-tile scan-links-eco-flat test-scan-links
+
+scan-links: scan-links-engine scan-links-tile scan-links-flat
+
+scan-links-engine: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_BUILD)
+	$(call scan_links,engine,$(ENGINE_SHIFT_SDC),$(FLAT_ENGINE_OUT),$(FLAT_TILE_OUT),$(ENGINE_VIEW_DIR),$(SCAN_LINKS_BUILD))
+
+scan-links-tile: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_BUILD)
+	$(call scan_links,tile,$(TILE_SHIFT_SDC),$(FLAT_ENGINE_OUT),$(FLAT_TILE_OUT),$(ENGINE_VIEW_DIR),$(SCAN_LINKS_BUILD))
+
+scan-links-flat: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_BUILD)
+	$(call scan_links,flat,$(TILE_SHIFT_SDC),$(FLAT_ENGINE_OUT),$(FLAT_TILE_OUT),$(ENGINE_VIEW_DIR),$(SCAN_LINKS_BUILD))
+
+# The same after the engine ECO, from the ECO's own sign-off folders and views
+scan-links-eco: scan-links-eco-engine scan-links-eco-tile scan-links-eco-flat
+
+scan-links-eco-engine: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_ECO_BUILD)
+	$(call scan_links,engine,$(ENGINE_SHIFT_SDC),$(FLAT_ECO_ENGINE_OUT),$(FLAT_ECO_TILE_OUT),$(ECO_ENGINE_BUILD)/views,$(SCAN_LINKS_ECO_BUILD))
+
+scan-links-eco-tile: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_ECO_BUILD)
+	$(call scan_links,tile,$(TILE_SHIFT_SDC),$(FLAT_ECO_ENGINE_OUT),$(FLAT_ECO_TILE_OUT),$(ECO_ENGINE_BUILD)/views,$(SCAN_LINKS_ECO_BUILD))
+
+scan-links-eco-flat: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_ECO_BUILD)
+	$(call scan_links,flat,$(TILE_SHIFT_SDC),$(FLAT_ECO_ENGINE_OUT),$(FLAT_ECO_TILE_OUT),$(ECO_ENGINE_BUILD)/views,$(SCAN_LINKS_ECO_BUILD))
+
+# The check on two bad inputs at the engine, each of which must fail: clock
+# gates that pass no edge, and 100 ps more hold uncertainty
+test-scan-links: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_BUILD)
+	@for test in gates hold; do \
+	  if ( $(call scan_links,engine,$(ENGINE_SHIFT_SDC),$(FLAT_ENGINE_OUT),$(FLAT_TILE_OUT),$(ENGINE_VIEW_DIR),$(SCAN_LINKS_BUILD),$$test) ) \
+	    > /dev/null 2>&1; then echo "test-scan-links: FAIL the bad input '$$test' passed"; exit 1; fi; \
+	  grep -E "^scan_links.tcl: (FAIL|[0-9]+ scan flops)" $(SCAN_LINKS_BUILD)/scan_links_engine_test_$$test.log; \
+	done
+	@echo "test-scan-links: PASS both bad inputs fail"
+
 # The same script on the placed levels, with parasitics estimated from the
 # placement and ideal clocks, because nothing is routed at both levels yet
 FLAT_PLACED := $(CHECKS_BUILD)/flat_placed
