@@ -78,11 +78,13 @@ export SLOW_CELL_LIBS FAST_CELL_LIBS TECH_LEF CELL_LEFS DONT_USE
 all: place-engine
 
 # Rewrite a stamp only when the content of its inputs or its settings change,
-# so that a stage is redone for a changed input and never for a date alone
+# so that a stage is redone for a changed input and never for a date alone.
+# The new stamp is written under the shell's process number, so that two makes
+# in one build folder don't race on it.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' '$(2)'; sha256sum $(filter-out FORCE,$(1)); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@{ printf '%s\n' '$(2)'; sha256sum $(filter-out FORCE,$(1)); } > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; echo "$@: inputs changed"; fi
 endef
 
 $(BUILD):
