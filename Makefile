@@ -304,17 +304,21 @@ include scripts/checks.mk
 # Engine ECO
 -include eco/eco.mk
 
-# Both levels from RTL to GDS, their whole sign-off in turn (the tile's needs
-# the engine's run), and the project's own checks on the results
+# Both levels from RTL to GDS and through the ECO, their whole sign-off in
+# turn (a tile's run needs its engine's), and the project's own checks on the
+# results
 .PHONY: signoff signoff-checks handoff handoff-eco
 
 signoff:
 	$(MAKE) signoff-engine
 	$(MAKE) signoff-tile
+	$(MAKE) equivalence-eco-engine
+	$(MAKE) signoff-eco-engine
+	$(MAKE) signoff-eco-tile
 	$(MAKE) signoff-checks
 
 signoff-checks: checks check-floorplan-engine check-ram-power-engine check-ram-power-tile \
-	flat-timing scan-links
+	flat-timing scan-links flat-timing-eco scan-links-eco
 
 # Hand-off views of each level in build/handoff/LEVEL: GDS, abstract, timing
 # views of each corner, netlist, parasitics, constraints of both modes, and

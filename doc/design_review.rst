@@ -138,8 +138,14 @@ Second review
      - Shift timing is also run with ``scan_en`` free on the extracted
        layout, per level and flat, at both corners, and fails where a scan
        flop has no clock or an SI pin has no hold check.
-     - open: the flat and shift timing scripts come with the first routed
-       layout
+     - ``make scan-links`` and ``make scan-links-eco`` (``scripts/scan_links.tcl``)
+       on sign-off's final netlists and extracted parasitics of the engine,
+       the tile with the engine's views, and both flat, at SS and FF, with
+       the shift constraints less their case analysis on ``scan_en``; it
+       fails on a scan flop without a clock, a scan input without a hold or
+       setup check, or a negative slack. ``make test-scan-links`` shows it
+       failing on gates that pass no edge and on 100 ps more hold
+       uncertainty. Figures in ``runs/2026-12-26-signoff.rst``.
    * - 15
      - Clearing ``enable`` during a ciphertext either hangs the tile (no mask
        beat is taken) or lets configuration change while it is in use.

@@ -62,3 +62,7 @@ Known weaknesses
 * The benches do not check ``scan_out``. Scan shift through every chain is
   checked by ``make check-scan-engine`` and ``make check-scan-tile`` on the
   stitched netlists.
+* The scan shift simulation runs without delays. The timing of every scan
+  link on the extracted layout is checked by ``make scan-links`` (engine,
+  tile and flat, at SS and FF, with ``scan_en`` free), and its slack is
+  the worst over both corners, not each corner's own.

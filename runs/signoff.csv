@@ -23,6 +23,22 @@ bru_engine_eco,setup_slack_ns,0.037556
 bru_engine_eco,synth_cells,18442
 bru_engine_eco,timed_endpoints,14158
 bru_engine_eco,wire_length_um,157163
+bru_tile,bench_step_cycles,7169
+bru_tile,bench_steps_from_ns,36657
+bru_tile,bench_steps_to_ns,81350
+bru_tile,cell_area_um2,4507.84
+bru_tile,core_area_um2,101084
+bru_tile,die_area_um2,101250
+bru_tile,excepted_endpoints,388
+bru_tile,exceptions,16
+bru_tile,hold_slack_ns,0.002091
+bru_tile,max_delays_ns,0.909
+bru_tile,period_ns,0.909
+bru_tile,power_mw,102.88
+bru_tile,setup_slack_ns,0.031534
+bru_tile,synth_cells,22329
+bru_tile,timed_endpoints,28976
+bru_tile,wire_length_um,396857
 bru_tile_eco,bench_step_cycles,7169
 bru_tile_eco,bench_steps_from_ns,36657
 bru_tile_eco,bench_steps_to_ns,81350
