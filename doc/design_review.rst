@@ -141,7 +141,7 @@ Second review
      - ``make scan-links`` and ``make scan-links-eco`` (``scripts/scan_links.tcl``)
        on sign-off's final netlists and extracted parasitics of the engine,
        the tile with the engine's views, and both flat, at SS and FF, with
-       the shift constraints less their case analysis on ``scan_en``; it
+       the shift constraints less their case analysis on ``scan_en``. It
        fails on a scan flop without a clock, a scan input without a hold or
        setup check, or a negative slack. ``make test-scan-links`` shows it
        failing on gates that pass no edge and on 100 ps more hold
