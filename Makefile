@@ -244,17 +244,29 @@ signoff-engine: $(ENGINE_BUILD)/6_final/bru_engine.gds $(ENGINE_BUILD)/1_synth/b
 early-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
 	signoff run signoff/bru_engine.toml --early $(ENGINE_BUILD)/3_place/bru_engine.def
 
-# Tile synthesis with each engine as a macro of its slow view, or a black box
-# of its RTL ports while the engine has no view yet
-TILE_BOX_LIBS := $(wildcard $(ENGINE_BUILD)/views/bru_engine_ss.lib)
-TILE_SYNTH_RTL := $(TILE_RTL) $(if $(TILE_BOX_LIBS),,rtl/engine/bru_engine.sv)
+# Tile synthesis with each engine as a macro of its slow view, which the
+# routed engine must give first, so that a clean checkout builds the same tile
+TILE_BOX_LIBS := $(ENGINE_BUILD)/views/bru_engine_ss.lib
 
-$(TILE_BUILD)/stamps/synth: FORCE $(TILE_SYNTH_RTL) $(TILE_FLOW_SDC) tools/synth.tcl tools/tools.mk $(TILE_RAM_LIBS) $(TILE_BOX_LIBS) | $(BUILD)
+$(TILE_BUILD)/stamps/synth: FORCE $(TILE_RTL) $(TILE_FLOW_SDC) tools/synth.tcl tools/tools.mk $(TILE_RAM_LIBS) $(TILE_BOX_LIBS) | $(BUILD)
 	$(call content_stamp,$^,$(DONT_USE) $(SLOW_CELL_LIBS) $(THREADS) $(SYNTH_VERSION))
 
 $(TILE_BUILD)/1_synth/bru_tile.v: $(TILE_BUILD)/stamps/synth
 	@mkdir -p $(@D)
-	$(call synthesize,tile,$(@D),$(TILE_FLOW_SDC),$(TILE_SYNTH_RTL),$(TILE_BOX_LIBS))
+	$(call synthesize,tile,$(@D),$(TILE_FLOW_SDC),$(TILE_RTL),$(TILE_BOX_LIBS))
+	@grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
+
+# Early tile synthesis for CI, before any engine is routed: each engine a black
+# box of its RTL ports, in a folder of its own
+TILE_EARLY_BUILD := $(BUILD)/bru_tile_early
+TILE_EARLY_RTL := $(TILE_RTL) rtl/engine/bru_engine.sv
+
+$(TILE_EARLY_BUILD)/stamps/synth: FORCE $(TILE_EARLY_RTL) $(TILE_FLOW_SDC) tools/synth.tcl tools/tools.mk $(TILE_RAM_LIBS) | $(BUILD)
+	$(call content_stamp,$^,$(DONT_USE) $(SLOW_CELL_LIBS) $(THREADS) $(SYNTH_VERSION))
+
+$(TILE_EARLY_BUILD)/1_synth/bru_tile.v: $(TILE_EARLY_BUILD)/stamps/synth
+	@mkdir -p $(@D)
+	$(call synthesize,tile,$(@D),$(TILE_FLOW_SDC),$(TILE_EARLY_RTL),)
 	@grep -E "FLOW-040|^cells|^area|worst slack" $(@D)/synth.log
 
 synth-tile: $(TILE_BUILD)/1_synth/bru_tile.v
@@ -269,10 +281,9 @@ function-engine:
 function-tile:
 	signoff run signoff/bru_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bru_tile.function
 
-# The tile's constraints on its synthesized netlist, with the engines as black
-# boxes of their RTL ports when no engine views exist yet
-early-tile-synth: $(TILE_BUILD)/1_synth/bru_tile.v
-	signoff run signoff/bru_tile.toml --early $(TILE_BUILD)/1_synth/bru_tile.v --out $(BUILD)/signoff/bru_tile.early_synth
+# The tile's constraints on its early synthesized netlist
+early-tile-synth: $(TILE_EARLY_BUILD)/1_synth/bru_tile.v
+	signoff run signoff/bru_tile.toml --early $(TILE_EARLY_BUILD)/1_synth/bru_tile.v --out $(BUILD)/signoff/bru_tile.early_synth
 
 # The project's own checks that need no tile layout, and their bad inputs
 ci-checks: check-slvt-engine check-step-loop check-x-engine check-x-tile check-x-engine-netlist \
