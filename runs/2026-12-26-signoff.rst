@@ -181,7 +181,10 @@ bench step cycles         7,169           7,169
 The drc check runs the deck on 207 of the die's 1,035 windows. Two more
 draws on the ECO'd tile with ``--only drc --seed 2`` and ``--seed 3``
 (``build/signoff/bru_tile_eco.drc_seed2`` and ``.drc_seed3``) ran other
-windows; seed 2 passed (``PASS  drc  3 of 3 items passed, 2428 s``).
+windows; seed 2 passed (``PASS  drc  3 of 3 items passed, 2428 s``). The
+seed-3 run was cut off with no result when its machine was shut down;
+seed 3 was drawn again on the frozen tile in
+``runs/2026-12-26-rebuild.rst``.
 
 Open or not checked
 -------------------

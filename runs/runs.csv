@@ -21,3 +21,7 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-26,bru_engine_eco,signoff,runs/2026-12-26-signoff.rst,37.6,0.0,10.9,0,0,3230.4
 2026-12-26,bru_tile,signoff,runs/2026-12-26-signoff.rst,31.5,0.0,2.1,0,0,4507.8
 2026-12-26,bru_tile_eco,signoff,runs/2026-12-26-signoff.rst,31.5,0.0,2.1,0,0,4507.8
+2026-12-26,bru_engine,signoff,runs/2026-12-26-rebuild.rst,35.3,0.0,10.8,0,0,3205.1
+2026-12-26,bru_tile,signoff,runs/2026-12-26-rebuild.rst,31.5,0.0,2.1,0,0,4507.8
+2026-12-26,bru_engine_eco,signoff,runs/2026-12-26-rebuild.rst,37.6,0.0,10.9,0,0,3230.4
+2026-12-26,bru_tile_eco,signoff,runs/2026-12-26-rebuild.rst,31.5,0.0,2.1,0,0,4507.8
