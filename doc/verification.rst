@@ -66,3 +66,50 @@ Known weaknesses
   link on the extracted layout is checked by ``make scan-links`` (engine,
   tile and flat, at SS and FF, with ``scan_en`` free), and its slack is
   the worst over both corners, not each corner's own.
+
+What sign-off leaves out
+------------------------
+
+The sign-off runs of ``runs/2026-12-26-rebuild.rst`` passed with these
+notes, each a part of the design that the sign-off command did not judge,
+or judged only in part. None is checked in full by another run.
+
+* DRC runs the deck on a sample of windows: 36 of the engine's 132 and 207
+  of the tile's 1,035 in each draw. Three draws of the tile (the default,
+  seed 2 on the ECO'd tile, seed 3 on the frozen tile) have passed; no run
+  covered every window. Markers in rules that the kit's stock blocks also
+  break (12 rules at the engine, about 14,900 markers; 15 at the tile,
+  about 256,000) are not judged.
+* The RAMs are black boxes in DRC and LVS, taken as their LEF pins. Their
+  timing views are typical only, so paths that touch them are estimates at
+  SS and FF, and their power is only what their Liberty and the
+  configuration's macro power give, so power and static drop are
+  estimates. ``make check-ram-power-engine`` and ``check-ram-power-tile``
+  hold each RAM's reported power to the specification's figure.
+* The kit has no LVS deck: the GDS's metal and vias are traced to the
+  cells' pins, and no device is extracted. At the tile each engine is
+  traced to its pins and not checked inside; it is checked at its own
+  level.
+* One set of RC rules serves both the slow and the fast corner. Nets with a
+  non-default rule are held to the technology's spacing, not to the rule's.
+  Neither the cell library nor the constraints limit fanout, so no fanout
+  is judged.
+* At the tile each engine is timed by its timing views, not flat. The
+  project's ``make flat-timing`` and ``make scan-links`` time both levels
+  flat with each engine's own parasitics.
+* ``rst_n`` and ``rst_reg_n`` at the tile are timed by their maximum delay
+  alone, with no port budget.
+* Crossings: structure only; Gray coding, pulse widths and data stability
+  are left to the benches. Shift mode was not searched for crossings. An
+  input that the constraints time against a clock is taken as synchronous.
+  At the tile the crossing entry of the scan inputs is listed with a
+  reason and not verified.
+* Equivalence is proved with ``scan_en`` at 0, and the scan outputs are not
+  compared. Scan shift is simulated by ``make check-scan-engine`` and
+  ``make check-scan-tile`` (without delays), and every scan link is timed
+  by ``make scan-links``.
+* Power activity comes from a simulation without cell delays, so glitch
+  power is left out.
+* Mutants: 107 control-logic mutants of the engine were set aside by the
+  command's rule, without proof, and redrawn (each changes only a RAM's idle
+  pins, unused reads, the order of words, or scan mode).
