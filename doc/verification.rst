@@ -75,9 +75,10 @@ notes, each a part of the design that the sign-off command did not judge,
 or judged only in part. None is checked in full by another run.
 
 * DRC runs the deck on a sample of windows: 36 of the engine's 132 and 207
-  of the tile's 1,035 in each draw. Three draws of the tile (the default,
-  seed 2 on the ECO'd tile, seed 3 on the frozen tile) have passed; no run
-  covered every window. Markers in rules that the kit's stock blocks also
+  of the tile's 1,035 in each draw. Eight draws of the frozen tile, four of
+  the ECO'd tile and four of each engine have passed
+  (``runs/2026-12-26-drc-draws.rst``); draws may repeat windows, their
+  union was not counted, and no run covered every window. Markers in rules that the kit's stock blocks also
   break (12 rules at the engine, about 14,900 markers; 15 at the tile,
   about 256,000) are not judged.
 * The RAMs are black boxes in DRC and LVS, taken as their LEF pins. Their

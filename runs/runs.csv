@@ -25,3 +25,7 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-26,bru_tile,signoff,runs/2026-12-26-rebuild.rst,31.5,0.0,2.1,0,0,4507.8
 2026-12-26,bru_engine_eco,signoff,runs/2026-12-26-rebuild.rst,37.6,0.0,10.9,0,0,3230.4
 2026-12-26,bru_tile_eco,signoff,runs/2026-12-26-rebuild.rst,31.5,0.0,2.1,0,0,4507.8
+2026-12-26,bru_tile,drc draws,runs/2026-12-26-drc-draws.rst,,,,,0,
+2026-12-26,bru_tile_eco,drc draws,runs/2026-12-26-drc-draws.rst,,,,,0,
+2026-12-26,bru_engine,drc draws,runs/2026-12-26-drc-draws.rst,,,,,0,
+2026-12-26,bru_engine_eco,drc draws,runs/2026-12-26-drc-draws.rst,,,,,0,
