@@ -5,6 +5,12 @@ kit = "asap7"
 # Planned size: twice the engine's estimate of 24,000 cells
 cells = 48000
 
+# Outline at RTL freeze: 117.342 x 106.920 um, the frozen RTL's area at 54%
+# starting utilization in half the tile's height less the channel
+[[goal]]
+figure = "die_area_um2"
+max = 12547
+
 # Drop budget inside the engine, from its own pins; the tile takes the rest of 2.5%
 [limits]
 ir_drop_pct = 0.75

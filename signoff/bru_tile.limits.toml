@@ -5,6 +5,11 @@ kit = "asap7"
 # Planned size of the top's own logic: twice its estimate of 14,000 cells
 cells = 28000
 
+# Outline at RTL freeze: 450 x 225 um, 10 by 5 bump pitches of 45 um
+[[goal]]
+figure = "die_area_um2"
+max = 101250
+
 # Drop budget from the bumps; each engine takes 0.75% more inside itself
 [limits]
 ir_drop_pct = 1.75
