@@ -38,6 +38,11 @@ set outputs [concat $status $data_out $scan_out]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $inputs]
 set_load 4 $outputs
 
+# Fanout
+# The smallest buffer, BUFx2, reaches the library's 320 ps transition at the
+# slow corner with 47 loads of 0.94 fF each, pin and wire
+set_max_fanout 47 [current_design]
+
 # Every port has a register on both sides, and the tile spends at most 300 ps
 # outside the engine on each side
 source /opt/signoff/sdc.tcl

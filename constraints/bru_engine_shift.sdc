@@ -38,6 +38,11 @@ set outputs [concat $status $data_out]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat [get_ports clk] $inputs $scan_in]
 set_load 4 [concat $outputs $scan_out]
 
+# Fanout
+# The smallest buffer, BUFx2, reaches the library's 320 ps transition at the
+# slow corner with 47 loads of 0.94 fF each, pin and wire
+set_max_fanout 47 [current_design]
+
 # Functional ports keep the mission-mode budget of 300 ps outside the engine,
 # and the scan ports get half the shift cycle
 source /opt/signoff/sdc.tcl

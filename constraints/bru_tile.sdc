@@ -56,6 +56,11 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y \
   [concat $clocks $key_in $ciphertext_in $result_in $register_in $resets $scan_in]
 set_load 4 [concat $key_out $ciphertext_out $result_out $register_out $scan_out]
 
+# Fanout
+# The smallest buffer, BUFx2, reaches the library's 320 ps transition at the
+# slow corner with 47 loads of 0.94 fF each, pin and wire
+set_max_fanout 47 [current_design]
+
 source /opt/signoff/sdc.tcl
 
 # Key stream from the memory fabric, whose route spends 590 ps of the cycle

@@ -380,7 +380,18 @@ engine                                          a rectangle at 54% starting util
                                                 spine-facing edge, routed on M1 to M6
 tile                                            about 2:1, channels between engines at most 12 um,
                                                 signals on M1 to M7, M8 and M9 for power only
+fanout                                          at most 47 loads a net, both levels and modes
 =============================================== ==========================================
+
+The fanout limit is what the library's smallest buffer drives at the slow
+corner within its 320 ps transition limit. BUFx2 (RVT, SS, 40 ps input
+transition) reaches 320 ps on its rising output at 44.5 fF. A load adds
+0.94 fF on average, pin and wire together, over the nets of 8 or more loads
+of the routed tile (0.86 fF in the routed engine), so 44.5 / 0.94 gives 47
+loads. Every net that the layout repairs is then one that a buffer of any
+size can drive within the transition limit. The loads were measured at SS
+with each level's extracted parasitics on the layouts of the rebuild of
+2026-12-26, before the limit was set.
 
 Engine port budgets
 -------------------

@@ -2,6 +2,9 @@
 include = "signoff/bru_engine.limits.toml"
 design = "designs/bru_engine.json"
 
+# Fanout limit of the constraints, derived in the specification's targets
+timing.max_fanout = 47
+
 [files]
 synth = "build/bru_engine/1_synth/bru_engine.v"
 def = "build/bru_engine/6_final/bru_engine.def"

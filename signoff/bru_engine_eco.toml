@@ -5,6 +5,9 @@
 include = ["signoff/bru_engine.limits.toml", "build/eco/bru_engine/3_edit/frozen.toml"]
 design = "designs/bru_engine_eco.json"
 
+# Fanout limit of the constraints, derived in the specification's targets
+timing.max_fanout = 47
+
 [files]
 synth = "build/eco/bru_engine/1_synth/bru_engine.v"
 def = "build/eco/bru_engine/6_final/bru_engine.def"

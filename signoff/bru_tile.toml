@@ -2,6 +2,9 @@
 include = "signoff/bru_tile.limits.toml"
 design = "designs/bru_tile.json"
 
+# Fanout limit of the constraints, derived in the specification's targets
+timing.max_fanout = 47
+
 # The engine's views and the tile's build; an interim set of views can stand
 # in by -D engine_views=FOLDER, and another build of the tile by -D tile_build=FOLDER
 [vars]

@@ -4,6 +4,9 @@
 include = ["signoff/bru_tile.limits.toml", "build/eco/bru_tile/6_final/frozen.toml"]
 design = "designs/bru_tile_eco.json"
 
+# Fanout limit of the constraints, derived in the specification's targets
+timing.max_fanout = 47
+
 # The frozen tile's build; another can stand in by -D frozen_tile=FOLDER
 [vars]
 frozen_tile = "build/bru_tile"
