@@ -234,11 +234,13 @@ picture-engine: doc/images/bru_engine_placed.png
 
 # Sign-off of the routed engine, every check; a whole run takes a while
 SIGNOFF_JOBS ?= $(THREADS)
-# give SIGNOFF_RECORD=--record on the run that renews runs/signoff.csv
+# give SIGNOFF_RECORD=--record on the run that renews runs/signoff.csv, and
+# SIGNOFF_RELEASE=--release for the release bars, under which nothing may be open
 SIGNOFF_RECORD ?=
+SIGNOFF_RELEASE ?=
 
 signoff-engine: $(ENGINE_BUILD)/6_final/bru_engine.gds $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_RAM_LIBS)
-	signoff run signoff/bru_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/bru_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # Sign-off's early checks on the placed engine
 early-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb

@@ -143,7 +143,7 @@ equivalence-eco-engine: $(ECO_ENGINE_BUILD)/equivalence/pass
 
 # Sign-off of the ECO'd engine, every check, against the frozen final layout
 signoff-eco-engine: eco-engine $(ECO_ENGINE_BUILD)/3_edit/frozen.toml $(FROZEN_ENGINE)/bru_engine.odb $(ENGINE_RAM_LIBS)
-	signoff run signoff/bru_engine_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bru_engine_eco $(SIGNOFF_RECORD)
+	signoff run signoff/bru_engine_eco.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/bru_engine_eco $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # Tile reassembly with the ECO'd engine
 
@@ -239,4 +239,4 @@ eco-views-tile: $(ECO_TILE_VIEWS)
 # own whole run on the same GDS and patched RTL, and a whole run takes a while
 signoff-eco-tile: eco-tile $(ECO_TILE_BUILD)/6_final/frozen.toml $(FROZEN_TILE_BUILD)/1_synth/bru_tile.v $(RAM_LIBS)
 	signoff run signoff/bru_tile_eco.toml -D frozen_tile=$(FROZEN_TILE_BUILD) -j $(SIGNOFF_JOBS) \
-	  --out $(BUILD)/signoff/bru_tile_eco $(SIGNOFF_RECORD)
+	  --out $(BUILD)/signoff/bru_tile_eco $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)

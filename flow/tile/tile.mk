@@ -105,7 +105,7 @@ gds-tile: $(TILE_BUILD)/6_final/bru_tile.gds
 # Sign-off of the routed tile, every check; it needs the engine's own whole
 # run on the same engine GDS, and a whole run takes a while
 signoff-tile: $(TILE_BUILD)/6_final/bru_tile.gds $(TILE_BUILD)/1_synth/bru_tile.v $(RAM_LIBS)
-	signoff run signoff/bru_tile.toml -D engine_views=$(ENGINE_VIEW_DIR) -D tile_build=$(TILE_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD)
+	signoff run signoff/bru_tile.toml -D engine_views=$(ENGINE_VIEW_DIR) -D tile_build=$(TILE_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # Tile timing views and abstract for the accelerator around it, one session a
 # corner, from the flow's constraints without their drivers (a command that
