@@ -301,7 +301,7 @@ model-check:
 
 # Tests of the project's own scripts
 test:
-	python3 -m unittest tests.test_check_floorplan
+	python3 -m unittest tests.test_check_floorplan tests.test_handoff
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD)
