@@ -331,29 +331,84 @@ signoff:
 signoff-checks: checks check-floorplan-engine check-ram-power-engine check-ram-power-tile \
 	flat-timing scan-links flat-timing-eco scan-links-eco
 
-# Hand-off views of each level in build/handoff/LEVEL: GDS, abstract, timing
-# views of each corner, netlist, parasitics, constraints of both modes, and
-# for the engine its sign-off configuration with the port budgets; each
-# folder lists its files' checksums in SHA256SUMS
+# Hand-off folders in build/handoff: each level before and after the ECO, and
+# the flat checks of both, each folder with its files' checksums in SHA256SUMS
 HANDOFF := $(BUILD)/handoff
+HANDOFF_NOTES := $(BUILD)/handoff_notes
+
 # $(call handoff_folder,FOLDER,FILES)
-handoff_folder = \
-	rm -rf $(1) && mkdir -p $(1) && cp $(2) $(1)/ && (cd $(1) && sha256sum * > SHA256SUMS) \
-	&& echo "handoff: $(1): $$(ls $(1) | wc -l) files"
+handoff_folder = rm -rf $(1) && mkdir -p $(1) && cp $(2) $(1)/
+# $(call handoff_sums,FOLDER)
+handoff_sums = (cd $(1) && sha256sum * > SHA256SUMS) && echo "handoff: $(1): $$(ls $(1) | wc -l) files"
 
-handoff: $(ENGINE_BUILD)/6_final/bru_engine.gds $(ENGINE_VIEWS) $(TILE_BUILD)/6_final/bru_tile.gds $(TILE_VIEWS)
-	$(call handoff_folder,$(HANDOFF)/bru_engine,$(ENGINE_BUILD)/6_final/bru_engine.gds \
-	  $(ENGINE_BUILD)/6_final/bru_engine.v $(ENGINE_BUILD)/6_final/bru_engine.spef $(ENGINE_VIEWS) \
-	  $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) signoff/bru_engine.toml)
-	$(call handoff_folder,$(HANDOFF)/bru_tile,$(TILE_BUILD)/6_final/bru_tile.gds \
-	  $(TILE_BUILD)/6_final/bru_tile.v $(TILE_BUILD)/6_final/bru_tile.spef $(TILE_VIEWS) \
-	  $(TILE_SDC) $(TILE_SHIFT_SDC))
+# A sign-off report comes from a sign-off run alone, so a missing one stops
+# the hand-off
+$(BUILD)/signoff/%/report.json:
+	@echo "handoff: FAIL no $@; run that sign-off in full first"; exit 1
 
-# The same after the engine ECO
-handoff-eco: $(ECO_ENGINE_GDS) $(ECO_ENGINE_VIEWS) $(ECO_TILE_BUILD)/6_final/bru_tile.gds $(ECO_TILE_VIEWS)
-	$(call handoff_folder,$(HANDOFF)/bru_engine_eco,$(ECO_ENGINE_GDS) \
-	  $(ECO_ENGINE_BUILD)/6_final/bru_engine.v $(ECO_ENGINE_BUILD)/6_final/bru_engine.spef $(ECO_ENGINE_VIEWS) \
-	  $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) signoff/bru_engine.toml)
-	$(call handoff_folder,$(HANDOFF)/bru_tile_eco,$(ECO_TILE_BUILD)/6_final/bru_tile.gds \
-	  $(ECO_TILE_BUILD)/6_final/bru_tile.v $(ECO_TILE_BUILD)/6_final/bru_tile.spef $(ECO_TILE_VIEWS) \
-	  $(TILE_SDC) $(TILE_SHIFT_SDC))
+# Each sign-off report and the summary of its verdict and figures
+$(HANDOFF_NOTES)/%/signoff_report.json: $(BUILD)/signoff/%/report.json
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_NOTES)/%/signoff_summary.txt: $(BUILD)/signoff/%/report.json scripts/signoff_summary.py
+	@mkdir -p $(@D)
+	python3 scripts/signoff_summary.py --report $< --out $@
+
+# Engine port budgets from each engine configuration and its mode constraints
+$(HANDOFF_NOTES)/%/bru_engine_port_budgets.txt: signoff/%.toml signoff/bru_engine.limits.toml \
+		$(ENGINE_SDC) $(ENGINE_SHIFT_SDC) scripts/engine_budgets.py
+	@mkdir -p $(@D)
+	python3 scripts/engine_budgets.py --config $< --out $@
+
+$(HANDOFF_NOTES)/bru_engine_eco/bru_engine_port_budgets.txt: $(ECO_ENGINE_BUILD)/3_edit/frozen.toml
+
+# Engine
+ENGINE_HANDOFF := $(addprefix $(ENGINE_BUILD)/6_final/bru_engine.,odb def gds v spef) $(ENGINE_VIEWS) \
+	$(ENGINE_SDC) $(ENGINE_SHIFT_SDC) signoff/bru_engine.toml signoff/bru_engine.limits.toml \
+	$(addprefix $(HANDOFF_NOTES)/bru_engine/,bru_engine_port_budgets.txt signoff_report.json signoff_summary.txt)
+
+# Tile
+TILE_HANDOFF := $(addprefix $(TILE_BUILD)/6_final/bru_tile.,odb def gds v spef) $(TILE_VIEWS) \
+	$(TILE_SDC) $(TILE_SHIFT_SDC) signoff/bru_tile.toml signoff/bru_tile.limits.toml \
+	$(addprefix $(HANDOFF_NOTES)/bru_tile/,signoff_report.json signoff_summary.txt)
+
+# Engine after the ECO, with the frozen comparison's exceptions that its
+# configuration includes
+ECO_ENGINE_HANDOFF := $(addprefix $(ECO_ENGINE_BUILD)/6_final/bru_engine.,odb def gds v spef) $(ECO_ENGINE_VIEWS) \
+	$(ENGINE_SDC) $(ENGINE_SHIFT_SDC) signoff/bru_engine_eco.toml signoff/bru_engine.limits.toml \
+	$(ECO_ENGINE_BUILD)/3_edit/frozen.toml \
+	$(addprefix $(HANDOFF_NOTES)/bru_engine_eco/,bru_engine_port_budgets.txt signoff_report.json signoff_summary.txt)
+
+# Tile after the ECO
+ECO_TILE_HANDOFF := $(addprefix $(ECO_TILE_BUILD)/6_final/bru_tile.,odb def gds v spef) $(ECO_TILE_VIEWS) \
+	$(TILE_SDC) $(TILE_SHIFT_SDC) signoff/bru_tile_eco.toml signoff/bru_tile.limits.toml \
+	$(ECO_TILE_BUILD)/6_final/frozen.toml \
+	$(addprefix $(HANDOFF_NOTES)/bru_tile_eco/,signoff_report.json signoff_summary.txt)
+
+# Flat timing and scan links, the ECO's copies under an eco_ prefix
+flat_reports = $(foreach mode,func shift,$(addprefix $(1)/,flat_$(mode).log setup_ss_$(mode).rpt hold_ff_$(mode).rpt))
+scan_link_reports = $(foreach level,engine tile flat,\
+	$(addprefix $(1)/,scan_links_$(level).log scan_links_$(level).rpt worst_setup_$(level).rpt worst_hold_$(level).rpt))
+FLAT_HANDOFF := $(call flat_reports,$(FLAT_BUILD)) $(call scan_link_reports,$(SCAN_LINKS_BUILD))
+FLAT_ECO_HANDOFF := $(call flat_reports,$(FLAT_ECO_BUILD)) $(call scan_link_reports,$(SCAN_LINKS_ECO_BUILD))
+
+# Check reports come from their own targets alone, so a missing one stops the
+# hand-off
+$(FLAT_HANDOFF) $(FLAT_ECO_HANDOFF):
+	@echo "handoff: FAIL no $@; run make flat-timing scan-links flat-timing-eco scan-links-eco first"; exit 1
+
+handoff: $(ENGINE_HANDOFF) $(TILE_HANDOFF)
+	$(call handoff_folder,$(HANDOFF)/bru_engine,$(ENGINE_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/bru_engine)
+	$(call handoff_folder,$(HANDOFF)/bru_tile,$(TILE_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/bru_tile)
+
+handoff-eco: $(ECO_ENGINE_HANDOFF) $(ECO_TILE_HANDOFF) $(FLAT_HANDOFF) $(FLAT_ECO_HANDOFF)
+	$(call handoff_folder,$(HANDOFF)/bru_engine_eco,$(ECO_ENGINE_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/bru_engine_eco)
+	$(call handoff_folder,$(HANDOFF)/bru_tile_eco,$(ECO_TILE_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/bru_tile_eco)
+	$(call handoff_folder,$(HANDOFF)/flat,$(FLAT_HANDOFF))
+	$(foreach file,$(FLAT_ECO_HANDOFF),cp $(file) $(HANDOFF)/flat/eco_$(notdir $(file)) &&) true
+	$(call handoff_sums,$(HANDOFF)/flat)
