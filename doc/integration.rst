@@ -61,3 +61,134 @@ You enter and leave shift mode only while ``rst_n`` and ``rst_reg_n`` are
 both asserted. The tile has 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. The chains invert, because the kit's scan flip-flops have
 only an inverted output.
+
+Hand-off
+--------
+
+``make handoff`` writes one folder for each level of the frozen layout,
+``build/handoff/bru_engine`` and ``build/handoff/bru_tile``. ``make
+handoff-eco`` writes ``bru_engine_eco`` and ``bru_tile_eco`` from the layouts
+after the engine ECO, and ``build/handoff/flat`` with the flat checks before
+and after it. Each target writes its folders afresh from the build and stops
+at the first file that is missing, naming the file. Every folder lists its
+files' checksums in ``SHA256SUMS``, which you can verify with ``sha256sum -c
+SHA256SUMS`` in that folder.
+
+In the level folders ``TOP`` is ``bru_engine`` or ``bru_tile``, and
+``FOLDER`` is the folder's own name. The last column gives the make target
+that writes each file, for the frozen layouts and then for the ECO.
+
+=============================================== ============================================ =============================
+File                                            Contents                                     Written by
+=============================================== ============================================ =============================
+``TOP.odb``, ``TOP.def``                        final database and DEF of the routed layout  ``finish-engine``,
+                                                                                             ``finish-tile``;
+                                                                                             ``eco-finish-engine``,
+                                                                                             ``eco-finish-tile``
+``TOP.v``                                       final netlist, without physical-only cells   as the database
+``TOP.spef``                                    parasitics of the layout flow's extraction,  as the database
+                                                one file for every corner
+``TOP.gds``                                     layout with the kit's cells; the RAMs are    ``gds-engine``, ``gds-tile``;
+                                                empty cells, and the tile's engine cell      ``eco-gds-engine``,
+                                                holds the engine's own GDS                   ``eco-gds-tile``
+``TOP.lef``                                     abstract                                     ``views-engine``,
+                                                                                             ``views-tile``;
+                                                                                             ``eco-views-engine``,
+                                                                                             ``eco-views-tile``
+``TOP_ss.lib``, ``TOP_tt.lib``, ``TOP_ff.lib``  timing views of the SS, TT and FF corners,   as the abstract
+                                                each written in a session of its own
+``TOP.sdc``, ``TOP_shift.sdc``                  constraints of mission mode and scan shift   committed in
+                                                                                             ``constraints/``
+``FOLDER.toml``, ``TOP.limits.toml``            the sign-off configuration and the limits    committed in ``signoff/``
+                                                that it includes
+``frozen.toml`` (ECO folders)                   exceptions of the frozen comparison, which   ``eco-edit-engine``,
+                                                the ECO configuration includes               ``eco-finish-tile``
+``signoff_report.json``                         the sign-off command's report                ``signoff-engine``,
+                                                                                             ``signoff-tile``;
+                                                                                             ``signoff-eco-engine``,
+                                                                                             ``signoff-eco-tile``
+``signoff_summary.txt``                         verdict, checks by status and figures,       ``handoff``,
+                                                restated from the report                     ``handoff-eco``
+``bru_engine_port_budgets.txt``                 engine folders only: port budgets by         ``handoff``,
+                                                interface and mode with the insertion-delay  ``handoff-eco``
+                                                rule, generated from the sign-off
+                                                configuration and constraints
+``SHA256SUMS``                                  checksums of the folder's files              ``handoff``,
+                                                                                             ``handoff-eco``
+=============================================== ============================================ =============================
+
+The flat folder holds the flat timing of the tile with its four engines in
+each mode (``MODE`` is ``func`` or ``shift``) and the timing of every scan
+link with ``scan_en`` free at each level (``LEVEL`` is ``engine``, ``tile``
+or ``flat``).
+
+=============================================== ============================================ =============================
+File                                            Contents                                     Written by
+=============================================== ============================================ =============================
+``flat_MODE.log``                               flat timing run with its worst slacks and    ``flat-timing``
+                                                verdict
+``setup_ss_MODE.rpt``                           worst setup paths at SS, up to ten a group   ``flat-timing``
+``hold_ff_MODE.rpt``                            worst hold paths at FF, up to ten a group    ``flat-timing``
+``scan_links_LEVEL.log``                        scan-link run with its flop count, worst     ``scan-links``
+                                                slacks and verdict
+``scan_links_LEVEL.rpt``                        scan flops without a clock or a setup or     ``scan-links``
+                                                hold check, empty when there are none
+``worst_setup_LEVEL.rpt``                       worst scan-link setup path at SS             ``scan-links``
+``worst_hold_LEVEL.rpt``                        worst scan-link hold path at FF              ``scan-links``
+``eco_`` and any of the above                   the same after the engine ECO                ``flat-timing-eco``,
+                                                                                             ``scan-links-eco``
+``SHA256SUMS``                                  checksums of the folder's files              ``handoff-eco``
+=============================================== ============================================ =============================
+
+Engine ports
+~~~~~~~~~~~~
+
+``bru_engine_port_budgets.txt`` lists the engine's port budgets by interface
+for both modes, and any tile around the engines must meet them. The budgets
+count from the mean clock arrival at the engine's port registers, so each
+engine's clock pin must be clocked ahead of the registers of its port on the
+tile by the engine's own insertion delay (*Quillback-BRU specification*,
+"Engine port budgets").
+
+Flat timing
+~~~~~~~~~~~
+
+The tile's sign-off times each engine by its timing views. To time the tile
+flat with each engine's own parasitics, as ``make flat-timing`` does, you
+load the following in one timing session for each mode:
+
+1. The cell libraries of each corner and the views of all four RAM types,
+   but no engine view.
+2. ``bru_engine.v`` and ``bru_tile.v``, linked with ``bru_tile`` as the top.
+3. ``bru_tile.spef``, and ``bru_engine.spef`` once for each engine with its
+   hierarchy path (``-path u_engine0`` to ``u_engine3``).
+4. The tile's constraints of the mode. They derate only the tile's own RAMs,
+   so you must give the engines' RAMs (``fakeregfile_128x64`` and
+   ``fakeram_256x128``) the same 10% each way.
+5. Propagated clocks, and the parasitics read a second time, because a load
+   that the constraints set after the parasitics is timed wrongly until they
+   are read again.
+
+The constraints source the sign-off command's ``sdc.tcl``, which places the
+port budgets at the mean clock arrival, so your session needs that file.
+``make flat-timing`` reads the SS and FF parasitics that each level's
+sign-off run extracted, which the hand-off does not hold. The hand-off's
+SPEF is the layout flow's own extraction.
+
+Estimates
+~~~~~~~~~
+
+The RAMs have timing views of the typical corner only, and their power is
+what those views and the sign-off configuration's power for each RAM give.
+The figures that rest on them are estimates: the power and the static drop of
+both levels, and the timing of every path through a RAM at SS and FF, where
+the constraints derate the RAMs' arcs.
+
+What sign-off leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+DRC runs the deck on a sample of the die's windows in each draw, not on
+every window. The RAMs are black boxes in DRC and LVS. The kit has no LVS
+deck, so LVS traces the metal to the cells' pins and extracts no device, and
+at the tile each engine is traced only to its pins. The complete list is in
+*Verification*, "What sign-off leaves out".
