@@ -8,6 +8,7 @@
 # follows its first in the chain, so that in shift mode the first stage still
 # feeds that one flop alone, and no chain ends on a first stage.
 
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band_height [expr {$scan_band * $dbu}]
@@ -38,6 +39,17 @@ proc clock_root {inst} {
     }
   }
   error "scan_stitch.tcl: no clock port behind [$inst getName]"
+}
+
+# Return the cell or port that drives a register's clock pin
+proc clock_driver {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
 }
 
 # Return the net on a pin, making one if the pin is open
@@ -159,14 +171,33 @@ dict for {clock chains} $scan_chains {
       set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $previous
     }
+    set previous_driver ""
+    set delayed 0
     foreach name $members_of_chain {
       set inst [$block findInst $name]
       set si [$inst findITerm SI]
       if {[$si getNet] ne "NULL"} {
         $si disconnect
       }
+
+      # Delay a link between two clock gates, whose branches can differ by
+      # 50 ps at the fast corner, more than hold repair on the global routes
+      # reliably recovers
+      set driver [clock_driver $inst]
+      if {$previous_driver ne "" && $driver ne $previous_driver} {
+        set buffer [odb::dbInst_create $block [$db findMaster $scan_link_buffer] "scan_link_buffer_$name"]
+        set delayed_net [odb::dbNet_create $block "scan_link_$name"]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $delayed_net
+        set location [$inst getLocation]
+        $buffer setLocation [lindex $location 0] [lindex $location 1]
+        $buffer setPlacementStatus PLACED
+        set previous $delayed_net
+        incr delayed
+      }
       $si connect $previous
       set previous [pin_net $inst QN]
+      set previous_driver $driver
     }
 
     # Take the output port off its constant and onto the last flop
@@ -177,6 +208,6 @@ dict for {clock chains} $scan_chains {
       remove_unread $tied
     }
     puts "scan_stitch.tcl: chain $chain on $clock, [llength $members_of_chain] flops,\
-      from [lindex $members_of_chain 0] to [lindex $members_of_chain end]"
+      $delayed links between clock gates delayed, from [lindex $members_of_chain 0] to [lindex $members_of_chain end]"
   }
 }

@@ -84,6 +84,7 @@ set clock_layers M4-M7
 set scan_chains {clk {16 17 18} clk_reg {19}}
 set scan_band 10.0
 set scan_sync_stages {stage1 stage2}
+set scan_link_buffer BUFx2_ASAP7_75t_R
 set scan_map {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
@@ -130,11 +131,10 @@ set ram_tap_buffer BUFx6f_ASAP7_75t_R
 set ram_clock_lead 25
 
 # Repair
-# Hold is repaired 10 ps past the constraints' uncertainty, because the engine
-# ports are timed here by the engine's views, flat timing of the engines' own
-# netlists reads a few ps worse, and the detailed routes of the key port's
-# scan links took 3 ps more at a margin of 5 ps.
-set hold_margin 10
+# Hold is repaired 5 ps past the constraints' uncertainty, because the engine
+# ports are timed here by the engine's views and flat timing of the engines'
+# own netlists reads a few ps worse.
+set hold_margin 5
 
 # Routing
 # Global routing keeps a quarter of each layer's tracks in hand for the
