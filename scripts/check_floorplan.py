@@ -22,11 +22,12 @@ TOLERANCE = 1e-6
 class Report:
     """Collects the verdict of each check and prints it as it comes."""
 
-    def __init__(self):
+    def __init__(self, prefix="check_floorplan"):
+        self.prefix = prefix
         self.failures = 0
 
     def check(self, name, ok, detail=""):
-        print(f"check_floorplan: {'PASS' if ok else 'FAIL'} {name}{': ' + detail if detail else ''}", flush=True)
+        print(f"{self.prefix}: {'PASS' if ok else 'FAIL'} {name}{': ' + detail if detail else ''}", flush=True)
         if not ok:
             self.failures += 1
 
