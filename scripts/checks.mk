@@ -118,6 +118,44 @@ check-ram-power-tile:
 	python3 scripts/check_ram_power.py --level bru_tile --config signoff/bru_tile.toml \
 	  --report $(BUILD)/signoff/bru_tile/power/instances.tsv
 
+# Floorplan targets of the tile's final layout, before and after the engine
+# ECO: outline, engine places and channels, RAM rows and pin edges, halos,
+# port edges and the signal layers
+TILE_FLOORPLAN_CHECK = python3 scripts/check_tile_floorplan.py --settings flow/tile/settings.tcl \
+	--tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(TILE_RAM_LEFS),--lef $(lef))
+
+.PHONY: check-floorplan-tile check-floorplan-tile-eco test-floorplan-tile
+
+check-floorplan-tile:
+	$(TILE_FLOORPLAN_CHECK) --interface doc/interface.rst --def $(TILE_BUILD)/6_final/bru_tile.def \
+	  --engine-lef $(ENGINE_VIEW_DIR)/bru_engine.lef
+
+check-floorplan-tile-eco:
+	$(TILE_FLOORPLAN_CHECK) --interface doc/interface.rst --def $(ECO_TILE_BUILD)/6_final/bru_tile.def \
+	  --engine-lef $(ECO_ENGINE_VIEW_DIR)/bru_engine.lef
+
+# The check on a small good tile, which must pass, and on bad copies of it,
+# each of which must fail with its own line: CASE:PATTERN, a dot for a space
+TILE_FLOORPLAN_CASES := tests/cases/floorplan
+TILE_FLOORPLAN_BAD := engine_orientation:u_engine2.rotation wide_channel:west.channel m8_wire:signal.wire.on.M8 \
+	key_port_south:key.stream:.ports.on.the.north.edge cell_in_halo:halo ram_pins_away:pin.edge.faces \
+	no_nets:DEF.holds unparsed_line:statements.all.understood
+tile_floorplan_case = $(TILE_FLOORPLAN_CHECK) --interface $(TILE_FLOORPLAN_CASES)/tile_interface.rst \
+	--engine-lef $(TILE_FLOORPLAN_CASES)/tile_engine.lef --def $(TILE_FLOORPLAN_CASES)/tile_$(1).def
+
+test-floorplan-tile:
+	@output=$$($(call tile_floorplan_case,good) 2>&1) \
+	  || { echo "$$output" | grep FAIL; echo "test-floorplan-tile: FAIL the good tile failed"; exit 1; }; \
+	echo "$$output" | tail -1
+	@for pair in $(TILE_FLOORPLAN_BAD); do \
+	  input=$${pair%%:*}; pattern=$${pair#*:}; \
+	  if output=$$($(call tile_floorplan_case,$$input) 2>&1); then \
+	    echo "test-floorplan-tile: FAIL the bad input '$$input' passed"; exit 1; fi; \
+	  echo "$$output" | grep -E "^check_tile_floorplan: FAIL .*$$pattern" || { echo "$$output" | tail -5; \
+	    echo "test-floorplan-tile: FAIL the bad input '$$input' failed without a FAIL line on $$pattern"; exit 1; }; \
+	done
+	@echo "test-floorplan-tile: PASS the good tile passes and all $(words $(TILE_FLOORPLAN_BAD)) bad inputs fail"
+
 # Flat timing of the tile with its engines, one session a mode:
 # $(call flat_timing,MODE,SDC,OUT_DIR)
 flat_timing = \
@@ -284,7 +322,7 @@ flat-timing-placed-shift: $(FLAT_PLACED_INPUTS)
 	$(call flat_estimated,shift,$(TILE_SHIFT_SDC))
 
 # Tests of these checks, each on a deliberately bad input that must fail
-test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing
+test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing test-floorplan-tile
 
 test-check-scripts:
 	python3 -m unittest -v tests.test_own_checks
