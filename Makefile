@@ -289,7 +289,7 @@ early-tile-synth: $(TILE_EARLY_BUILD)/1_synth/bru_tile.v
 
 # The project's own checks that need no tile layout, and their bad inputs
 ci-checks: check-slvt-engine check-step-loop check-x-engine check-x-tile check-x-engine-netlist \
-	check-scan-engine test-check-scripts test-step-loop test-x test-scan
+	check-scan-engine test-check-scripts test-step-loop test-x test-scan test-floorplan-tile
 
 # Everything of the above that a landing must pass; the own checks run in a
 # second make, which finds the netlists that the flow has just written
@@ -330,7 +330,8 @@ signoff:
 	$(MAKE) signoff-eco-tile
 	$(MAKE) signoff-checks
 
-signoff-checks: checks check-floorplan-engine check-ram-power-engine check-ram-power-tile \
+signoff-checks: checks check-floorplan-engine check-floorplan-tile check-floorplan-tile-eco \
+	check-ram-power-engine check-ram-power-tile \
 	flat-timing scan-links flat-timing-eco scan-links-eco
 
 # Hand-off folders in build/handoff: each level before and after the ECO, and
