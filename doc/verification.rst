@@ -93,8 +93,6 @@ or judged only in part. None is checked in full by another run.
   level.
 * One set of RC rules serves both the slow and the fast corner. Nets with a
   non-default rule are held to the technology's spacing, not to the rule's.
-  Neither the cell library nor the constraints limit fanout, so no fanout
-  is judged.
 * At the tile each engine is timed by its timing views, not flat. The
   project's ``make flat-timing`` and ``make scan-links`` time both levels
   flat with each engine's own parasitics.
@@ -105,6 +103,12 @@ or judged only in part. None is checked in full by another run.
   input that the constraints time against a clock is taken as synchronous.
   At the tile the crossing entry of the scan inputs is listed with a
   reason and not verified.
+* The ECO'd tile's frozen check starts from the frozen tile's final netlist
+  and judges its ports, logic, netlist and clock tree. Its pins, pin order,
+  outline and placement are compared by ``make eco-tile``, which compares the
+  reassembled DEF with the frozen one byte for byte and prints whether they
+  are equal. The sign-off command refuses a start DEF that equals the final
+  one.
 * Equivalence is proved with ``scan_en`` at 0, and the scan outputs are not
   compared. Scan shift is simulated by ``make check-scan-engine`` and
   ``make check-scan-tile`` (without delays), and every scan link is timed
