@@ -405,8 +405,9 @@ to its first register, and the same from its last register to an output
 pin. The tile's clock tree drives each engine's clock pin early by the
 engine's own insertion delay, so that registers on both sides of a port see
 the same arrival. The budgets are in the engine's sign-off configuration
-(``signoff/bru_engine.toml``, ``[[timing.port]]``), which is the hand-off
-file for the engine's ports.
+(``signoff/bru_engine.toml``, ``[[timing.port]]``), and ``make handoff``
+writes them by interface and mode into ``bru_engine_port_budgets.txt`` in
+the engine's hand-off folder.
 
 Floorplan
 ---------
