@@ -27,11 +27,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core: the fixed height in whole row pairs, the width in sites
+# Size the core: the fixed height in whole row pairs, the frozen width in sites
 set rows [expr {2 * int(($die_height_max - 2 * $core_margin) / $row_height / 2)}]
 set core_height [expr {$rows * $row_height}]
-set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
-set sites [expr {int(ceil($core_width / $site_width))}]
+set sites $core_sites
 set core_width [expr {$sites * $site_width}]
 puts [format "floorplan.tcl: cells %.1f um2, RAMs %.1f um2, core %.2f x %.2f um (%d rows, %d sites)" \
   $cell_area $macro_area $core_width $core_height $rows $sites]

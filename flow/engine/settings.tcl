@@ -22,10 +22,12 @@ set cell_lefs $::env(CELL_LEFS)
 set dont_use $::env(DONT_USE)
 
 # Floorplan
-# The core holds the synthesized cells and the RAMs at 54%. Its height is fixed
-# by the tile: two engines and an 11 um channel stand in the tile's 225 um
-# (five bump pitches), so each engine die is at most 107 um high.
-set utilization 0.54
+# The core held the frozen RTL's synthesized cells and the RAMs at 54%, which
+# gave 2,153 sites (116.262 um), and the outline is frozen with the RTL: a
+# later netlist keeps the width and reports its own starting utilization. The
+# height is fixed by the tile: two engines and an 11 um channel stand in the
+# tile's 225 um (five bump pitches), so each engine die is at most 107 um high.
+set core_sites 2153
 set die_height_max 107.0
 set core_margin 0.54
 
