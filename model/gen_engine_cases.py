@@ -22,6 +22,10 @@ FORWARD_STALE_WORD = 195
 INVERSE_STALE_WORD = 154
 INVERSE_LATE_WORD = 14
 
+# Radix-4 Booth digits of q_high in the multiplier's reductions
+BOOTH_DIGITS = 8
+MODULI = 8
+
 
 def check(cond, what):
     if not cond:
@@ -174,6 +178,83 @@ def partial_tables(tw):
     return before, after
 
 
+# Booth window of each digit: bits 2i+1, 2i and 2i-1 of q_high, with a 0 below bit 0
+def booth_windows(q_high):
+    padded = q_high << 1
+    return [(padded >> (2 * digit)) & 7 for digit in range(BOOTH_DIGITS)]
+
+
+# Windows that some valid q_high gives: digit 0 has a 0 below it, and bit 15
+# is set in every q_high
+def reachable_windows():
+    reachable = []
+    for digit in range(BOOTH_DIGITS):
+        reachable.append({w for w in range(8)
+                          if not (digit == 0 and w & 1) and not (digit == BOOTH_DIGITS - 1 and not w & 4)})
+    return reachable
+
+
+# Find MODULI primes whose q_high show every reachable window at every digit.
+# Eight windows at digits 1 to 6 need eight moduli, so no window may repeat
+# there; modulus k takes window k at digit 1 to cut the search.
+def booth_moduli(rng):
+    reachable = reachable_windows()
+    primes = [h for h in range(0x8000, 0xFFFF) if m.is_prime(m.q_of(h))]
+    rng.shuffle(primes)
+    by_window = {w: [h for h in primes if booth_windows(h)[1] == w] for w in range(8)}
+
+    def extend(chosen, seen):
+        k = len(chosen)
+        if k == MODULI:
+            return chosen if seen == reachable else None
+        for q_high in by_window[k]:
+            windows = booth_windows(q_high)
+            if any(windows[d] in seen[d] for d in range(2, BOOTH_DIGITS - 1)):
+                continue
+            grown = [seen[d] | {windows[d]} for d in range(BOOTH_DIGITS)]
+            if all(len(reachable[d] - grown[d]) <= MODULI - 1 - k for d in (0, BOOTH_DIGITS - 1)):
+                found = extend(chosen + [q_high], grown)
+                if found:
+                    return found
+        return None
+
+    moduli = extend([], [set() for _ in range(BOOTH_DIGITS)])
+    check(moduli is not None, "no modulus set covers every Booth window")
+    return moduli
+
+
+# One forward and pointwise phase for each modulus, on digits and keys below
+# the smallest of them, so that all moduli share them
+def write_moduli(rng):
+    moduli = booth_moduli(rng)
+    seen = [set() for _ in range(BOOTH_DIGITS)]
+    for q_high in moduli:
+        for digit, window in enumerate(booth_windows(q_high)):
+            seen[digit].add(window)
+    check(seen == reachable_windows(), "every reachable Booth window at every digit")
+    print("Booth moduli: " + ", ".join(f"0x{h:04x}" for h in moduli))
+
+    q_min = min(m.q_of(h) for h in moduli)
+    digits = [rng.randrange(q_min) for _ in range(N)]
+    keys = [[rng.choice((0, q_min - 1)) if rng.randrange(32) == 0 else rng.randrange(q_min) for _ in range(N)]
+            for _ in range(2)]
+    forward_tables = []
+    products = []
+    for q_high in moduli:
+        tw = table_for(q_high)
+        spectrum = m.engine_forward(digits, tw, q_high)
+        product_pair = m.pointwise(spectrum, keys[0], keys[1], q_high)
+        check(all(v <= m.q_of(q_high) for v in product_pair[0] + product_pair[1]), "moduli product range")
+        forward_tables += tw[:N]
+        products += pairs(*product_pair)
+
+    write_hex("moduli_config.hex", moduli, 4)
+    write_hex("moduli_digits.hex", words_of(digits), 16)
+    write_hex("moduli_keys.hex", pairs(*keys), 16)
+    write_hex("moduli_twiddles.hex", forward_tables, 8)
+    write_hex("moduli_products.hex", products, 16)
+
+
 def main():
     os.makedirs(OUT_DIR, exist_ok=True)
     rng = random.Random(20260501)
@@ -227,6 +308,9 @@ def main():
         tw = table_for(q_high)
         write_config(prefix, q_high, tw)
         write_case(prefix, step_case(rng, q_high, tw, engine))
+
+    # Moduli that show the multipliers every Booth window of q_high
+    write_moduli(random.Random(20261227))
 
     print("engine cases written")
 
