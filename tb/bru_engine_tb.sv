@@ -27,6 +27,11 @@ module bru_engine_tb;
   localparam int SRC_CORNER = 3;
   localparam int SRC_PARTIAL = 4;
   localparam int SRC_ALL_Q = 5;
+  localparam int SRC_MODULUS = 6;
+
+  // Booth digits of q_high and the moduli that show every window
+  localparam int BOOTH_DIGITS = 8;
+  localparam int MODULI = 8;
 
   // Twiddle words of the partial-word test
   localparam int FORWARD_ZERO_WORD = 37;
@@ -106,6 +111,12 @@ module bru_engine_tb;
   logic [63:0] products_corner [N];
   logic [63:0] products_partial [N];
   logic [63:0] result_partial [WORDS];
+  logic [15:0] moduli [MODULI + 1];
+  logic [63:0] moduli_digits [WORDS];
+  logic [63:0] moduli_keys [N];
+  logic [31:0] moduli_twiddles [MODULI * N];
+  logic [63:0] moduli_products [MODULI * N];
+  int          modulus;
   logic [15:0] q_high;
   logic [31:0] q;
 
@@ -167,6 +178,7 @@ module bru_engine_tb;
     case (source)
       SRC_A: return digits_a[c];
       SRC_B: return digits_b[c];
+      SRC_MODULUS: return moduli_digits[c];
       default: return 64'd0;
     endcase
   endfunction
@@ -177,6 +189,7 @@ module bru_engine_tb;
       SRC_B: return keys_b[j];
       SRC_CORNER: return keys_corner[j];
       SRC_ALL_Q: return {q, q};
+      SRC_MODULUS: return moduli_keys[j];
       default: return 64'd0;
     endcase
   endfunction
@@ -195,6 +208,7 @@ module bru_engine_tb;
       SRC_B: return products_b[j];
       SRC_CORNER: return products_corner[j];
       SRC_PARTIAL: return products_partial[j];
+      SRC_MODULUS: return moduli_products[modulus * N + j];
       default: return 64'd0;
     endcase
   endfunction
@@ -275,6 +289,65 @@ module bru_engine_tb;
         fail($sformatf("second case: word %0d not loaded", i));
     end
     $display("[%0d] case %s loaded, q_high = %h", cycle, primary, q_high);
+  endtask
+
+  // Load the Booth moduli and check that they show every window that a q_high can give
+  function automatic logic [2:0] booth_window(logic [15:0] high, int digit);
+    logic [16:0] padded;
+    padded = {high, 1'b0};
+    return padded[2 * digit +: 3];
+  endfunction
+
+  task automatic load_moduli();
+    bit [BOOTH_DIGITS-1:0][7:0] seen;
+    int missing;
+
+    for (int k = 0; k <= MODULI; k++) moduli[k] = '1;
+    for (int i = 0; i < MODULI * N; i++) begin
+      moduli_twiddles[i] = '1;
+      moduli_products[i] = '1;
+    end
+    for (int i = 0; i < WORDS; i++) moduli_digits[i] = '1;
+    for (int i = 0; i < N; i++) moduli_keys[i] = '1;
+    $readmemh({CASE_DIR, "moduli_config.hex"}, moduli);
+    $readmemh({CASE_DIR, "moduli_digits.hex"}, moduli_digits);
+    $readmemh({CASE_DIR, "moduli_keys.hex"}, moduli_keys);
+    $readmemh({CASE_DIR, "moduli_twiddles.hex"}, moduli_twiddles);
+    $readmemh({CASE_DIR, "moduli_products.hex"}, moduli_products);
+    if (moduli[MODULI] !== 16'hFFFF) fail($sformatf("moduli: more than %0d in the case", MODULI));
+
+    seen = '0;
+    for (int k = 0; k < MODULI; k++) begin
+      logic [31:0] modulus_q;
+      if (moduli[k][15] !== 1'b1 || moduli[k] === 16'hFFFF) fail($sformatf("moduli: bad q_high %h", moduli[k]));
+      modulus_q = {moduli[k], 16'h0001};
+      for (int i = 0; i < N; i++) begin
+        if (above(moduli_twiddles[k * N + i], modulus_q - 1))
+          fail($sformatf("moduli: twiddle %0d of q_high %h not loaded", i, moduli[k]));
+        if (above(moduli_products[k * N + i][31:0], modulus_q) || above(moduli_products[k * N + i][63:32], modulus_q))
+          fail($sformatf("moduli: product %0d of q_high %h not loaded", i, moduli[k]));
+        if (above(moduli_keys[i][31:0], modulus_q) || above(moduli_keys[i][63:32], modulus_q))
+          fail($sformatf("moduli: key %0d above q for q_high %h", i, moduli[k]));
+      end
+      for (int c = 0; c < WORDS; c++) begin
+        if (above(moduli_digits[c][31:0], modulus_q - 1) || above(moduli_digits[c][63:32], modulus_q - 1))
+          fail($sformatf("moduli: digit word %0d not below q for q_high %h", c, moduli[k]));
+      end
+      for (int digit = 0; digit < BOOTH_DIGITS; digit++) seen[digit][booth_window(moduli[k], digit)] = 1'b1;
+    end
+
+    // Digit 0 has a 0 below it, and bit 15 is set in every q_high
+    missing = 0;
+    for (int digit = 0; digit < BOOTH_DIGITS; digit++) begin
+      for (int window = 0; window < 8; window++) begin
+        if ((digit == 0 && window[0]) || (digit == BOOTH_DIGITS - 1 && !window[2])) continue;
+        if (!seen[digit][window]) begin
+          missing++;
+          fail($sformatf("moduli: no q_high gives Booth window %03b at digit %0d", window[2:0], digit));
+        end
+      end
+    end
+    $display("[%0d] %0d moduli loaded, %0d reachable Booth windows of q_high not shown", cycle, MODULI, missing);
   endtask
 
   // Monitor: the engine's port rules, checked on every cycle
@@ -594,6 +667,17 @@ module bru_engine_tb;
       for (int word = 0; word < 256; word++) write_word(t, word, 4'b1111);
   endtask
 
+  // Switch to modulus k while idle and write its forward table; the inverse table is not read
+  task automatic use_modulus(int k);
+    modulus = k;
+    q_high = moduli[k];
+    q = {q_high, 16'h0001};
+    cfg_q_high = q_high;
+    for (int i = 0; i < N; i++) twiddles[i] = moduli_twiddles[k * N + i];
+    $display("[%0d] modulus %0d, q_high = %h: writing the forward table", cycle, k, q_high);
+    for (int word = 0; word < 256; word++) write_word(0, word, 4'b1111);
+  endtask
+
   // The partial-word sequence that the case generator replays
   task automatic write_partial_tables();
     $display("[%0d] writing the twiddle tables with partial words", cycle);
@@ -860,6 +944,16 @@ module bru_engine_tb;
     run_plan();
   endtask
 
+  task automatic test_moduli();
+    for (int k = 0; k < MODULI; k++) begin
+      wait_idle();
+      use_modulus(k);
+      add_phase(make_phase(OP_FORWARD, SRC_MODULUS));
+      add_phase(make_phase(OP_POINTWISE, SRC_MODULUS, SRC_MODULUS));
+      run_plan();
+    end
+  endtask
+
   task automatic test_workload();
     add_step(SRC_A, 1'b0);
     add_step(SRC_B, 1'b1);
@@ -987,6 +1081,12 @@ module bru_engine_tb;
         expected_phases = 10;
         watchdog_cycles = 80000;
       end
+      "moduli": begin
+        expected_products = MODULI * N;
+        expected_results = 0;
+        expected_phases = 2 * MODULI;
+        watchdog_cycles = 60000;
+      end
       "workload": begin
         opt_sum_delay = 3;
         expected_products = 4 * N;
@@ -1004,6 +1104,8 @@ module bru_engine_tb;
 
     load_case(primary);
     cfg_q_high = q_high;
+    modulus = 0;
+    if (test_name == "moduli") load_moduli();
 
     // Reset from whatever state the engine starts in
     do_reset(RESET_CYCLES);
@@ -1016,6 +1118,7 @@ module bru_engine_tb;
       "stalls": test_stalls();
       "reset": test_reset();
       "workload": test_workload();
+      "moduli": test_moduli();
       default: test_chain();
     endcase
 
