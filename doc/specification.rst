@@ -196,6 +196,53 @@ and RAM 1 the inverse table, entry ``k`` in word ``k >> 2``, lane ``k[1:0]``
 whole: the engine stages lanes 0 to 2 and writes the word when lane 3 is
 written.
 
+Power rule
+~~~~~~~~~~
+
+An engine reads its RAMs and clocks its gated registers only for the work
+of a phase. In every cycle in which ``busy`` is 0 at the port, whether the
+engine is idle, between two phases or in reset, no working or twiddle RAM
+is read. In those cycles the engine's clock gates stay shut, except the
+gates of the input registers:
+
+==================================== ==================================================
+gate                                 open in a cycle with
+==================================== ==================================================
+input data register                  ``in_valid``
+key input register                   ``key_valid``
+twiddle write register               ``tw_write``
+twiddle lane staging register        a lane write taken in the cycle before, to its lane
+==================================== ==================================================
+
+These input gates follow their strobes in every cycle, busy or not, and a
+lane write is taken only if ``busy`` was 0 in its cycle. The registered
+reset opens every gate (see *Clocks and resets*), and the engine ignores
+strobes for up to two cycles after ``rst_n`` rises, so the rule for gates
+holds from the third cycle after ``rst_n`` rises. A phase that ``rst_n``
+cuts may still read its RAMs at the first two rising edges at which
+``rst_n`` is low, and at none after.
+
+Each phase reads each RAM and clocks each multiplier stage exactly this
+many times:
+
+============= ============ ================ ================ ================
+phase         each working forward twiddle  inverse twiddle  each multiplier
+              bank         RAM              RAM              stage register
+============= ============ ================ ================ ================
+forward       1,280        2,560            0                2,560
+pointwise     256          0                0                1,024
+pointwise-sum 256          0                0                1,024
+inverse       1,408        0                2,816            2,816
+============= ============ ================ ================ ================
+
+A transform stage reads every word once, which is 128 reads from each bank,
+and one twiddle word a cycle. The inverse transform's last stage reads every
+word twice in its 512 cycles. The intake and the sum beats only write. The
+pointwise phases read each word once for each of its two coefficients and
+read no twiddle. Each butterfly's multiplier takes one product for each
+pair or coefficient read, and each of its six stage registers is clocked
+once for each product.
+
 Step schedule
 -------------
 
