@@ -21,6 +21,7 @@
   "bench": {
     "top": "bru_engine_tb",
     "files": [
+      "tb/bru_engine_power.sv",
       "tb/bru_engine_tb.sv"
     ],
     "inc": [],

@@ -571,6 +571,227 @@ module bru_engine_tb;
     end
   end
 
+  // Power rule: RAM reads and clock gates against the schedule
+
+  // Reads of each bank and twiddle RAM and clocks of each multiplier stage, by phase
+  localparam int BANK_READS [4] = '{1280, 256, 256, 1408};
+  localparam int TWIDDLE_READS [4] = '{2560, 0, 0, 2816};
+  localparam int PRODUCTS [4] = '{2560, 1024, 1024, 2816};
+  localparam int ENGINE_GATES = 35;
+
+  logic       port_cmd_valid;
+  logic [1:0] port_cmd_op;
+  logic       port_in_valid;
+  logic       port_key_valid;
+  logic       port_tw_write;
+  logic [1:0] port_tw_lane;
+  logic       port_rst_n;
+
+  // Take the inputs of the cycle that ends at this edge
+  always @(posedge clk) begin
+    port_cmd_valid = cmd_valid;
+    port_cmd_op = cmd_op;
+    port_in_valid = in_valid;
+    port_key_valid = key_valid;
+    port_tw_write = tw_write;
+    port_tw_lane = tw_addr[1:0];
+    port_rst_n = rst_n;
+  end
+
+  bit         power_armed;
+  logic       busy_now;
+  logic       busy_ended;
+  logic       busy_before;
+  logic       tw_write_before;
+  logic [1:0] tw_lane_before;
+  logic [3:0] rst_n_line;
+  bit         taken_before;
+  bit         window_open;
+  logic [1:0] window_op;
+  int         window_events [bru_engine_power::MAX_WATCHED];
+  int         events_seen [bru_engine_power::MAX_WATCHED];
+  int         forward_table;
+  int         windows_matched;
+  int         windows_cut;
+  int         idle_checks;
+
+  initial begin
+    power_armed = 1'b0;
+    busy_now = 1'b0;
+    busy_before = 1'b0;
+    tw_write_before = 1'b0;
+    tw_lane_before = 2'd0;
+    rst_n_line = '1;
+    taken_before = 1'b0;
+    window_open = 1'b0;
+    window_op = 2'd0;
+    forward_table = -1;
+    windows_matched = 0;
+    windows_cut = 0;
+    idle_checks = 0;
+    for (int i = 0; i < bru_engine_power::MAX_WATCHED; i++) begin
+      window_events[i] = 0;
+      events_seen[i] = 0;
+    end
+  end
+
+  // Name a RAM or gate by its path below the engine, without the watcher's own name
+  function automatic string short_path(int i);
+    string text;
+    int    first;
+    int    last;
+    text = bru_engine_power::path[i];
+    first = 0;
+    last = text.len() - 1;
+    for (int c = 0; c + 4 <= text.len(); c++) begin
+      if (text.substr(c, c + 3) == "dut.") begin
+        first = c + 4;
+        break;
+      end
+    end
+    for (int c = last; c > first; c--) begin
+      if (text[c] == ".") begin
+        last = c - 1;
+        break;
+      end
+    end
+    return text.substr(first, last);
+  endfunction
+
+  // Compare a whole phase's reads and multiplier clocks with the rule
+  task automatic close_window();
+    int errors_before;
+    int twiddle_ram [$];
+    window_open = 1'b0;
+    errors_before = errors;
+    for (int i = 0; i < bru_engine_power::watched; i++) begin
+      case (bru_engine_power::kind[i])
+        bru_engine_power::BANK_RAM:
+          if (window_events[i] != BANK_READS[window_op])
+            fail($sformatf("power: %s phase read %s %0d times, want %0d", phase_name(window_op), short_path(i),
+                           window_events[i], BANK_READS[window_op]));
+        bru_engine_power::MULTIPLIER_GATE:
+          if (window_events[i] != PRODUCTS[window_op])
+            fail($sformatf("power: %s phase clocked %s %0d times, want %0d", phase_name(window_op), short_path(i),
+                           window_events[i], PRODUCTS[window_op]));
+        bru_engine_power::TWIDDLE_RAM: twiddle_ram.push_back(i);
+        default: ;
+      endcase
+    end
+
+    // The forward phases read one twiddle RAM and the inverse phases the other
+    if (twiddle_ram.size() == 2) begin
+      int busy_table;
+      busy_table = (window_events[twiddle_ram[1]] > window_events[twiddle_ram[0]]) ? 1 : 0;
+      if (window_op == OP_FORWARD && forward_table < 0) forward_table = busy_table;
+      if (window_op == OP_INVERSE && forward_table < 0) forward_table = 1 - busy_table;
+      for (int t = 0; t < 2; t++) begin
+        int want;
+        want = 0;
+        if (window_op == OP_FORWARD && t == forward_table) want = TWIDDLE_READS[window_op];
+        if (window_op == OP_INVERSE && t != forward_table) want = TWIDDLE_READS[window_op];
+        if (window_events[twiddle_ram[t]] != want)
+          fail($sformatf("power: %s phase read %s %0d times, want %0d", phase_name(window_op),
+                         short_path(twiddle_ram[t]), window_events[twiddle_ram[t]], want));
+      end
+    end
+    if (errors == errors_before) windows_matched++;
+  endtask
+
+  // Judge the cycle that ended at the last rising edge, whose RAM reads and
+  // gate pulses have all been counted by now. Pulses from before the first
+  // reset has acted are taken up but not judged, since the engine may start in
+  // any state.
+  always @(negedge clk) begin : power_judge
+    bit taken;
+    bit reset_near;
+    int pulses [bru_engine_power::MAX_WATCHED];
+
+    for (int i = 0; i < bru_engine_power::watched; i++) begin
+      pulses[i] = bru_engine_power::events[i] - events_seen[i];
+      events_seen[i] = bru_engine_power::events[i];
+    end
+
+    busy_ended = busy_now;
+    busy_now = busy;
+    rst_n_line = {rst_n_line[2:0], port_rst_n};
+    reset_near = (rst_n_line[3:1] !== 3'b111);
+    if (rst_n_line[2:0] === 3'b000) power_armed = 1'b1;
+
+    if (power_armed) begin
+      // Phase windows run from one taken command to the next; a reset cuts one
+      taken = port_rst_n === 1'b1 && port_cmd_valid === 1'b1 && busy_ended === 1'b0 && !taken_before;
+      taken_before = taken;
+      if (port_rst_n !== 1'b1 && window_open) begin
+        window_open = 1'b0;
+        windows_cut++;
+      end
+      if (taken) begin
+        if (window_open) close_window();
+        window_open = 1'b1;
+        window_op = port_cmd_op;
+        for (int i = 0; i < bru_engine_power::watched; i++) window_events[i] = 0;
+      end
+      if (!reset_near && busy_ended === 1'b0) idle_checks++;
+
+      for (int i = 0; i < bru_engine_power::watched; i++) begin
+        if (window_open) window_events[i] += pulses[i];
+        case (bru_engine_power::kind[i])
+          bru_engine_power::BANK_RAM, bru_engine_power::TWIDDLE_RAM:
+            if (pulses[i] != 0 && busy_ended !== 1'b1) fail($sformatf("power: %s read while busy is 0", short_path(i)));
+          bru_engine_power::DATA_GATE:
+            if (!reset_near && pulses[i] != int'(port_in_valid === 1'b1))
+              fail($sformatf("power: %s %s with in_valid %b", short_path(i), pulses[i] != 0 ? "open" : "shut", port_in_valid));
+          bru_engine_power::KEY_GATE:
+            if (!reset_near && pulses[i] != int'(port_key_valid === 1'b1))
+              fail($sformatf("power: %s %s with key_valid %b", short_path(i), pulses[i] != 0 ? "open" : "shut", port_key_valid));
+          bru_engine_power::TWIDDLE_GATE:
+            if (!reset_near && pulses[i] != int'(port_tw_write === 1'b1))
+              fail($sformatf("power: %s %s with tw_write %b", short_path(i), pulses[i] != 0 ? "open" : "shut", port_tw_write));
+          bru_engine_power::LANE_GATE: begin
+            bit lane_write;
+            lane_write = tw_write_before === 1'b1 && int'(tw_lane_before) == bru_engine_power::lane[i] && busy_before === 1'b0;
+            if (!reset_near && pulses[i] != int'(lane_write))
+              fail($sformatf("power: %s %s after a lane write %b", short_path(i), pulses[i] != 0 ? "open" : "shut", lane_write));
+          end
+          default:
+            if (!reset_near && pulses[i] != 0 && busy_ended !== 1'b1)
+              fail($sformatf("power: %s open while busy is 0", short_path(i)));
+        endcase
+      end
+    end
+    busy_before = busy_ended;
+    tw_write_before = port_tw_write;
+    tw_lane_before = port_tw_lane;
+  end
+
+  // Check that the watch sees the engine's RAMs, and its gates unless they are inlined
+  task automatic power_summary();
+    int gates;
+    if (window_open) close_window();
+    gates = bru_engine_power::watched - bru_engine_power::count(bru_engine_power::BANK_RAM)
+          - bru_engine_power::count(bru_engine_power::TWIDDLE_RAM);
+    $display("[%0d] power: %0d bank RAMs, %0d twiddle RAMs and %0d clock gates watched", cycle,
+             bru_engine_power::count(bru_engine_power::BANK_RAM), bru_engine_power::count(bru_engine_power::TWIDDLE_RAM),
+             gates);
+    $display("[%0d] power: %0d phases matched their reads and clocks, %0d cut by a reset, %0d idle cycles checked",
+             cycle, windows_matched, windows_cut, idle_checks);
+    if (bru_engine_power::count(bru_engine_power::BANK_RAM) != 4 || bru_engine_power::count(bru_engine_power::TWIDDLE_RAM) != 2)
+      fail("power: the engine's six RAMs are not all watched");
+    if (gates == 0) begin
+      $display("[%0d] power: no clock gate cell in this netlist, so only the RAM reads are checked", cycle);
+    end else if (gates != ENGINE_GATES || bru_engine_power::count(bru_engine_power::DATA_GATE) != 1
+                 || bru_engine_power::count(bru_engine_power::KEY_GATE) != 1
+                 || bru_engine_power::count(bru_engine_power::TWIDDLE_GATE) != 1
+                 || bru_engine_power::count(bru_engine_power::LANE_GATE) != 3
+                 || bru_engine_power::count(bru_engine_power::MULTIPLIER_GATE) != 12) begin
+      for (int i = 0; i < bru_engine_power::watched; i++)
+        $display("power: watched %0d %s", bru_engine_power::kind[i], bru_engine_power::path[i]);
+      fail("power: the clock gates are not the engine's 35");
+    end
+    if (windows_matched == 0) fail("power: no phase's reads were compared");
+  endtask
+
   // Driver: inputs change at the falling edge, where the engine's outputs of the same cycle are
   // stable. Tasks start and end at a falling edge with that cycle's inputs not yet set.
 
@@ -1124,6 +1345,7 @@ module bru_engine_tb;
 
     wait_idle();
     idle(20);
+    power_summary();
 
     $display("[%0d] %0d phases, %0d product beats and %0d inverse beats checked, %0d commands ignored, %0d stray beats",
              cycle, phases_done, products_checked, results_checked, commands_ignored, junk_beats);
