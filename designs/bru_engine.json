@@ -21,7 +21,6 @@
   "bench": {
     "top": "bru_engine_tb",
     "files": [
-      "tb/bru_engine_power.sv",
       "tb/bru_engine_tb.sv"
     ],
     "inc": [],
