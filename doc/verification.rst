@@ -3,45 +3,85 @@ Verification
 
 Each level has a self-checking testbench, written from the specification
 and the interface document against the bit-exact reference model in
-``model/``: ``tb/bru_engine_tb.sv`` (ten runs) and ``tb/bru_tile_tb.sv``
+``model/``: ``tb/bru_engine_tb.sv`` (eleven runs) and ``tb/bru_tile_tb.sv``
 (eight runs). Their input and expected data are generated into
 ``tests/cases/`` by ``model/gen_engine_cases.py`` and
 ``model/gen_tile_cases.py`` from fixed seeds. The sign-off command runs
 both benches on the RTL and on the netlists, and draws mutants of the RTL.
 ``make ci`` runs the benches, coverage and mutants of both levels.
 
+The engine bench's run ``test=moduli`` covers the Booth recoding of
+``q_h`` in the multipliers. The case generator picks eight primes whose
+``q_h`` show every three-bit Booth window that a valid ``q_h`` can give, at
+each of the eight digits, so every digit value occurs at every digit. The
+run writes each modulus's forward table and runs a forward and a pointwise
+phase on it, and it fails if the moduli that it loads miss a window.
+
+Every run of the engine bench also checks the power rule of the
+specification (*Quillback-BRU specification*, section *Power rule*). A
+counter is bound into each working and twiddle RAM and each clock gate cell
+of the engine. The bench then checks every cycle against ``busy`` and the
+input strobes, and it compares the reads of each RAM and the clocks of each
+multiplier stage with the rule's table when the next command or the end of
+the run closes a phase. It fails if it does not find the engine's six RAMs,
+or finds clock gates other than the engine's 35.
+
 Mutants that no test catches
 ----------------------------
 
-The figures are those of the last mutant runs in CI. The engine bench
-catches 27 of the 30 mutants of the all-modules draw and the tile bench 26
-of 30; both catch 18 or more of the 20 in control logic. Each survivor below
-was worked through the RTL, and no input sequence that the interface allows
-changes an output in any cycle:
+With the moduli run and the power check, the engine bench catches all 30
+mutants of the all-modules draw and all 20 in control logic. One more
+control mutant, the twiddle write gate's reset term stuck at 0, is set
+aside by the sign-off command's rule. The tile figures are those of the
+last tile mutant runs in CI: the tile bench catches 26 of the 30 mutants of
+the all-modules draw and 18 or more of the 20 in control logic. Each
+survivor below was worked through the RTL, and no input sequence that the
+interface allows changes an output in any cycle:
 
 * Tile, read-out bank enable of the accumulator (``bru_acc``, bit 1 of the
   read-out demultiplexer inverted). Bank 1 is then read on the other three
   beats of each row and skipped on its own. All four beats of a row read
   the same address and nothing else uses the banks during read-out, so the
   bank's output register, which loads only on a read, already holds the
-  word.
-* Engine, a butterfly's ``multiply_valid`` stuck at 1 (seen in both draws).
-  It only keeps the multiplier's clock gates open. The operand registers
-  still load with their valid, so the free-running stages recompute the
-  values that the gated ones hold. It costs power only.
-* Engine, the clock gates' test enable or reset term stuck at 1, a RAM read
-  enable stuck at 1, and a bank output register's load stuck at 1. They
-  open gates, or add reads and loads whose data no later stage takes.
-* Engine, the twiddle fetch flag without its reset. It adds one twiddle read
-  in the first cycle of an engine reset taken during a stage, and the word
-  is read again before any twiddle is used.
+  word. The tile bench has no count of accumulator reads.
 * Engine, the subtractor's ``>= q`` branch in engine 3's output subtractor.
   The branch needs an operand equal to ``q``, and that subtractor only ever
   sees values below ``q``.
-* Engine, one bit of the Booth recoding of ``q_h`` in one multiplier. The
-  bench's moduli never give that digit value. The multiplier's own unit
-  bench (``tests/unit/engine/``) draws moduli until every digit value has
-  occurred, and catches it.
+
+The tile's draw also leaves a butterfly's ``multiply_valid`` stuck at 1 and
+the twiddle fetch flag without its reset, both in one engine. The tile
+bench carries no power check, and the engine bench now catches both (see
+below).
+
+Mutants caught by the moduli run and the power check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutants below survived every earlier engine run. Each was applied by
+hand to a copy of the RTL outside the repository, and the bench was built
+on the copy. The earlier ten runs passed on every one of them. The new
+bench fails on each, with the first message shown. The unchanged RTL
+passes all eleven runs.
+
+=============================================================================== ============ ========================================================================
+mutant                                                                          failing runs first message
+=============================================================================== ============ ========================================================================
+``u_odd``'s ``q_h`` recoding, ``!window[0]`` inverted in the -2 term of digit 2 moduli       ``pointwise output beat 0: got 3bdbe1ad09c2f493, want 2281f79f8ae8b719``
+``u_even.multiply_valid`` stuck at 1                                            all          ``u_even.u_side_gate.u_icg open while busy is 0``
+``scan_en`` stuck at 1 at ``u_even``'s operand gate                             all          ``u_even.u_operand_gate.u_icg open while busy is 0``
+reset term stuck at 1 in the output register's gate                             all          ``u_out_gate.u_icg open while busy is 0``
+enable of key line gate 1 stuck at 1                                            all          ``g_key[1].u_gate.u_icg open while busy is 0``
+``scan_en`` stuck at 1 at the input data gate                                   all          ``u_data_gate.u_icg open with in_valid 0``
+``read_even_bank == 2'(bank)`` stuck at 1 in bank 3's read enable               all          ``forward phase read g_bank[3].u_ram.u_ram 2560 times, want 1280``
+bank 0's RAM read enable stuck at 1                                             all          ``g_bank[0].u_ram.u_ram read while busy is 0``
+inverse twiddle RAM's enable stuck at 1                                         all          ``u_twiddle.g_table[1].u_ram.u_ram read while busy is 0``
+``bank_load[3]`` stuck at 1                                                     all          ``g_bank[3].u_gate.u_icg open while busy is 0``
+twiddle fetch flag ``read_held`` without its reset                              reset        ``u_twiddle.g_table[0].u_ram.u_ram read while busy is 0``
+=============================================================================== ============ ========================================================================
+
+The same inversion at each of the other seven digits also fails the moduli
+run. The other ten runs miss it at digits 2, 3, 4 and 6. The moduli check
+itself fails when one modulus is swapped for another that misses windows
+(``no q_high gives Booth window 100 at digit 0``).
 
 Known weaknesses
 ----------------
@@ -59,6 +99,18 @@ Known weaknesses
   in ``tests/unit/engine/run.sh``.
 * The engine bench never sends more beats than a phase takes, and never
   sends a sum in the same cycle as its product.
+* The gate-level runs in sign-off simulate each clock gate cell as an
+  inlined latch, so there the power check finds no gate and checks only
+  the RAM reads. It prints ``no clock gate cell in this netlist`` in every
+  such run. The gate part runs on the RTL and on every mutant.
+* The power check recognises a gate by its instance path below the engine
+  (``u_data_gate``, ``u_key_gate``, ``u_twiddle_gate``, ``g_stage``,
+  ``u_mul``). A renamed gate makes the count of 35 fail, not pass.
+* A phase cut by ``rst_n`` has no read or clock count. Its cycles are still
+  held to the rule for cycles with ``busy`` at 0.
+* The moduli run does not run the inverse transform. The inverse's
+  multiplies use the same recoded ``q_h`` in the same two multipliers, and
+  the inverse runs at the three other moduli.
 * The benches do not check ``scan_out``. Scan shift through every chain is
   checked by ``make check-scan-engine`` and ``make check-scan-tile`` on the
   stitched netlists.

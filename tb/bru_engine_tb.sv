@@ -833,7 +833,7 @@ module bru_engine_tb;
     if (rst_n_line[2:0] === 3'b000) power_armed = 1'b1;
 
     if (power_armed) begin
-      // Phase windows run from one taken command to the next; a reset cuts one
+      // Count each phase from its command to the next, and drop one that a reset cuts
       taken = port_rst_n === 1'b1 && port_cmd_valid === 1'b1 && busy_ended === 1'b0 && !taken_before;
       taken_before = taken;
       if (port_rst_n !== 1'b1 && window_open) begin
