@@ -1,6 +1,120 @@
 // Transform engine testbench
 `timescale 1ns/1ps
 
+// Count the reads of the engine's RAMs and the pulses of its clock gates
+package bru_engine_power;
+
+  localparam int MAX_WATCHED = 64;
+
+  typedef enum int {
+    BANK_RAM,
+    TWIDDLE_RAM,
+    DATA_GATE,
+    KEY_GATE,
+    TWIDDLE_GATE,
+    LANE_GATE,
+    MULTIPLIER_GATE,
+    INTERNAL_GATE
+  } kind_t;
+
+  // Every watched RAM and gate, with the reads or clock pulses it has seen
+  int    watched = 0;
+  kind_t kind [MAX_WATCHED];
+  int    lane [MAX_WATCHED];
+  string path [MAX_WATCHED];
+  int    events [MAX_WATCHED];
+
+  function automatic bit contains(string text, string part);
+    for (int i = 0; i + part.len() <= text.len(); i++) begin
+      if (text.substr(i, i + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int enter(kind_t what, string where, int lane_index = -1);
+    int index;
+    index = watched;
+    if (index >= MAX_WATCHED) $fatal(1, "bru_engine_power: more than %0d RAMs and gates", MAX_WATCHED);
+    kind[index] = what;
+    lane[index] = lane_index;
+    path[index] = where;
+    events[index] = 0;
+    watched = watched + 1;
+    return index;
+  endfunction
+
+  // Sort a gate by its instance path, which the RTL and a flattened RTL both keep
+  function automatic int enter_gate(string where);
+    if (contains(where, "u_data_gate")) return enter(DATA_GATE, where);
+    if (contains(where, "u_key_gate")) return enter(KEY_GATE, where);
+    if (contains(where, "u_twiddle_gate")) return enter(TWIDDLE_GATE, where);
+    for (int i = 0; i < 3; i++) begin
+      if (contains(where, $sformatf("g_stage[%0d]", i))) return enter(LANE_GATE, where, i);
+    end
+    if (contains(where, "u_mul")) return enter(MULTIPLIER_GATE, where);
+    return enter(INTERNAL_GATE, where);
+  endfunction
+
+  function automatic int count(kind_t what);
+    int total;
+    total = 0;
+    for (int i = 0; i < watched; i++) begin
+      if (kind[i] == what) total++;
+    end
+    return total;
+  endfunction
+
+endpackage
+
+module bru_engine_bank_watch (
+  input logic rclk,
+  input logic ren_in
+);
+
+  int index;
+
+  initial index = bru_engine_power::enter(bru_engine_power::BANK_RAM, $sformatf("%m"));
+
+  always @(posedge rclk) begin
+    if (ren_in === 1'b1) bru_engine_power::events[index]++;
+  end
+
+endmodule
+
+module bru_engine_twiddle_watch (
+  input logic clk,
+  input logic ce_in,
+  input logic we_in
+);
+
+  int index;
+
+  initial index = bru_engine_power::enter(bru_engine_power::TWIDDLE_RAM, $sformatf("%m"));
+
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && we_in === 1'b0) bru_engine_power::events[index]++;
+  end
+
+endmodule
+
+module bru_engine_gate_watch (
+  input logic GCLK
+);
+
+  int index;
+
+  initial index = bru_engine_power::enter_gate($sformatf("%m"));
+
+  always @(posedge GCLK) begin
+    bru_engine_power::events[index]++;
+  end
+
+endmodule
+
+bind fakeregfile_128x64 bru_engine_bank_watch u_power_watch (.rclk(rclk), .ren_in(ren_in));
+bind fakeram_256x128 bru_engine_twiddle_watch u_power_watch (.clk(clk), .ce_in(ce_in), .we_in(we_in));
+bind ICGx1_ASAP7_75t_R bru_engine_gate_watch u_power_watch (.GCLK(GCLK));
+
 module bru_engine_tb;
 
   import bru_pkg::*;
@@ -27,6 +141,11 @@ module bru_engine_tb;
   localparam int SRC_CORNER = 3;
   localparam int SRC_PARTIAL = 4;
   localparam int SRC_ALL_Q = 5;
+  localparam int SRC_MODULUS = 6;
+
+  // Booth digits of q_high and the moduli that show every window
+  localparam int BOOTH_DIGITS = 8;
+  localparam int MODULI = 8;
 
   // Twiddle words of the partial-word test
   localparam int FORWARD_ZERO_WORD = 37;
@@ -106,6 +225,12 @@ module bru_engine_tb;
   logic [63:0] products_corner [N];
   logic [63:0] products_partial [N];
   logic [63:0] result_partial [WORDS];
+  logic [15:0] moduli [MODULI + 1];
+  logic [63:0] moduli_digits [WORDS];
+  logic [63:0] moduli_keys [N];
+  logic [31:0] moduli_twiddles [MODULI * N];
+  logic [63:0] moduli_products [MODULI * N];
+  int          modulus;
   logic [15:0] q_high;
   logic [31:0] q;
 
@@ -167,6 +292,7 @@ module bru_engine_tb;
     case (source)
       SRC_A: return digits_a[c];
       SRC_B: return digits_b[c];
+      SRC_MODULUS: return moduli_digits[c];
       default: return 64'd0;
     endcase
   endfunction
@@ -177,6 +303,7 @@ module bru_engine_tb;
       SRC_B: return keys_b[j];
       SRC_CORNER: return keys_corner[j];
       SRC_ALL_Q: return {q, q};
+      SRC_MODULUS: return moduli_keys[j];
       default: return 64'd0;
     endcase
   endfunction
@@ -195,6 +322,7 @@ module bru_engine_tb;
       SRC_B: return products_b[j];
       SRC_CORNER: return products_corner[j];
       SRC_PARTIAL: return products_partial[j];
+      SRC_MODULUS: return moduli_products[modulus * N + j];
       default: return 64'd0;
     endcase
   endfunction
@@ -275,6 +403,65 @@ module bru_engine_tb;
         fail($sformatf("second case: word %0d not loaded", i));
     end
     $display("[%0d] case %s loaded, q_high = %h", cycle, primary, q_high);
+  endtask
+
+  // Load the Booth moduli and check that they show every window that a q_high can give
+  function automatic logic [2:0] booth_window(logic [15:0] high, int digit);
+    logic [16:0] padded;
+    padded = {high, 1'b0};
+    return padded[2 * digit +: 3];
+  endfunction
+
+  task automatic load_moduli();
+    bit [BOOTH_DIGITS-1:0][7:0] seen;
+    int missing;
+
+    for (int k = 0; k <= MODULI; k++) moduli[k] = '1;
+    for (int i = 0; i < MODULI * N; i++) begin
+      moduli_twiddles[i] = '1;
+      moduli_products[i] = '1;
+    end
+    for (int i = 0; i < WORDS; i++) moduli_digits[i] = '1;
+    for (int i = 0; i < N; i++) moduli_keys[i] = '1;
+    $readmemh({CASE_DIR, "moduli_config.hex"}, moduli);
+    $readmemh({CASE_DIR, "moduli_digits.hex"}, moduli_digits);
+    $readmemh({CASE_DIR, "moduli_keys.hex"}, moduli_keys);
+    $readmemh({CASE_DIR, "moduli_twiddles.hex"}, moduli_twiddles);
+    $readmemh({CASE_DIR, "moduli_products.hex"}, moduli_products);
+    if (moduli[MODULI] !== 16'hFFFF) fail($sformatf("moduli: more than %0d in the case", MODULI));
+
+    seen = '0;
+    for (int k = 0; k < MODULI; k++) begin
+      logic [31:0] modulus_q;
+      if (moduli[k][15] !== 1'b1 || moduli[k] === 16'hFFFF) fail($sformatf("moduli: bad q_high %h", moduli[k]));
+      modulus_q = {moduli[k], 16'h0001};
+      for (int i = 0; i < N; i++) begin
+        if (above(moduli_twiddles[k * N + i], modulus_q - 1))
+          fail($sformatf("moduli: twiddle %0d of q_high %h not loaded", i, moduli[k]));
+        if (above(moduli_products[k * N + i][31:0], modulus_q) || above(moduli_products[k * N + i][63:32], modulus_q))
+          fail($sformatf("moduli: product %0d of q_high %h not loaded", i, moduli[k]));
+        if (above(moduli_keys[i][31:0], modulus_q) || above(moduli_keys[i][63:32], modulus_q))
+          fail($sformatf("moduli: key %0d above q for q_high %h", i, moduli[k]));
+      end
+      for (int c = 0; c < WORDS; c++) begin
+        if (above(moduli_digits[c][31:0], modulus_q - 1) || above(moduli_digits[c][63:32], modulus_q - 1))
+          fail($sformatf("moduli: digit word %0d not below q for q_high %h", c, moduli[k]));
+      end
+      for (int digit = 0; digit < BOOTH_DIGITS; digit++) seen[digit][booth_window(moduli[k], digit)] = 1'b1;
+    end
+
+    // Digit 0 has a 0 below it, and bit 15 is set in every q_high
+    missing = 0;
+    for (int digit = 0; digit < BOOTH_DIGITS; digit++) begin
+      for (int window = 0; window < 8; window++) begin
+        if ((digit == 0 && window[0]) || (digit == BOOTH_DIGITS - 1 && !window[2])) continue;
+        if (!seen[digit][window]) begin
+          missing++;
+          fail($sformatf("moduli: no q_high gives Booth window %03b at digit %0d", window[2:0], digit));
+        end
+      end
+    end
+    $display("[%0d] %0d moduli loaded, %0d reachable Booth windows of q_high not shown", cycle, MODULI, missing);
   endtask
 
   // Monitor: the engine's port rules, checked on every cycle
@@ -498,6 +685,227 @@ module bru_engine_tb;
     end
   end
 
+  // Power rule: RAM reads and clock gates against the schedule
+
+  // Reads of each bank and twiddle RAM and clocks of each multiplier stage, by phase
+  localparam int BANK_READS [4] = '{1280, 256, 256, 1408};
+  localparam int TWIDDLE_READS [4] = '{2560, 0, 0, 2816};
+  localparam int PRODUCTS [4] = '{2560, 1024, 1024, 2816};
+  localparam int ENGINE_GATES = 35;
+
+  logic       port_cmd_valid;
+  logic [1:0] port_cmd_op;
+  logic       port_in_valid;
+  logic       port_key_valid;
+  logic       port_tw_write;
+  logic [1:0] port_tw_lane;
+  logic       port_rst_n;
+
+  // Take the inputs of the cycle that ends at this edge
+  always @(posedge clk) begin
+    port_cmd_valid = cmd_valid;
+    port_cmd_op = cmd_op;
+    port_in_valid = in_valid;
+    port_key_valid = key_valid;
+    port_tw_write = tw_write;
+    port_tw_lane = tw_addr[1:0];
+    port_rst_n = rst_n;
+  end
+
+  bit         power_armed;
+  logic       busy_now;
+  logic       busy_ended;
+  logic       busy_before;
+  logic       tw_write_before;
+  logic [1:0] tw_lane_before;
+  logic [3:0] rst_n_line;
+  bit         taken_before;
+  bit         window_open;
+  logic [1:0] window_op;
+  int         window_events [bru_engine_power::MAX_WATCHED];
+  int         events_seen [bru_engine_power::MAX_WATCHED];
+  int         forward_table;
+  int         windows_matched;
+  int         windows_cut;
+  int         idle_checks;
+
+  initial begin
+    power_armed = 1'b0;
+    busy_now = 1'b0;
+    busy_before = 1'b0;
+    tw_write_before = 1'b0;
+    tw_lane_before = 2'd0;
+    rst_n_line = '1;
+    taken_before = 1'b0;
+    window_open = 1'b0;
+    window_op = 2'd0;
+    forward_table = -1;
+    windows_matched = 0;
+    windows_cut = 0;
+    idle_checks = 0;
+    for (int i = 0; i < bru_engine_power::MAX_WATCHED; i++) begin
+      window_events[i] = 0;
+      events_seen[i] = 0;
+    end
+  end
+
+  // Name a RAM or gate by its path below the engine, without the watcher's own name
+  function automatic string short_path(int i);
+    string text;
+    int    first;
+    int    last;
+    text = bru_engine_power::path[i];
+    first = 0;
+    last = text.len() - 1;
+    for (int c = 0; c + 4 <= text.len(); c++) begin
+      if (text.substr(c, c + 3) == "dut.") begin
+        first = c + 4;
+        break;
+      end
+    end
+    for (int c = last; c > first; c--) begin
+      if (text[c] == ".") begin
+        last = c - 1;
+        break;
+      end
+    end
+    return text.substr(first, last);
+  endfunction
+
+  // Compare a whole phase's reads and multiplier clocks with the rule
+  task automatic close_window();
+    int errors_before;
+    int twiddle_ram [$];
+    window_open = 1'b0;
+    errors_before = errors;
+    for (int i = 0; i < bru_engine_power::watched; i++) begin
+      case (bru_engine_power::kind[i])
+        bru_engine_power::BANK_RAM:
+          if (window_events[i] != BANK_READS[window_op])
+            fail($sformatf("power: %s phase read %s %0d times, want %0d", phase_name(window_op), short_path(i),
+                           window_events[i], BANK_READS[window_op]));
+        bru_engine_power::MULTIPLIER_GATE:
+          if (window_events[i] != PRODUCTS[window_op])
+            fail($sformatf("power: %s phase clocked %s %0d times, want %0d", phase_name(window_op), short_path(i),
+                           window_events[i], PRODUCTS[window_op]));
+        bru_engine_power::TWIDDLE_RAM: twiddle_ram.push_back(i);
+        default: ;
+      endcase
+    end
+
+    // The forward phases read one twiddle RAM and the inverse phases the other
+    if (twiddle_ram.size() == 2) begin
+      int busy_table;
+      busy_table = (window_events[twiddle_ram[1]] > window_events[twiddle_ram[0]]) ? 1 : 0;
+      if (window_op == OP_FORWARD && forward_table < 0) forward_table = busy_table;
+      if (window_op == OP_INVERSE && forward_table < 0) forward_table = 1 - busy_table;
+      for (int t = 0; t < 2; t++) begin
+        int want;
+        want = 0;
+        if (window_op == OP_FORWARD && t == forward_table) want = TWIDDLE_READS[window_op];
+        if (window_op == OP_INVERSE && t != forward_table) want = TWIDDLE_READS[window_op];
+        if (window_events[twiddle_ram[t]] != want)
+          fail($sformatf("power: %s phase read %s %0d times, want %0d", phase_name(window_op),
+                         short_path(twiddle_ram[t]), window_events[twiddle_ram[t]], want));
+      end
+    end
+    if (errors == errors_before) windows_matched++;
+  endtask
+
+  // Judge the cycle that ended at the last rising edge, whose RAM reads and
+  // gate pulses have all been counted by now. Pulses from before the first
+  // reset has acted are taken up but not judged, since the engine may start in
+  // any state.
+  always @(negedge clk) begin : power_judge
+    bit taken;
+    bit reset_near;
+    int pulses [bru_engine_power::MAX_WATCHED];
+
+    for (int i = 0; i < bru_engine_power::watched; i++) begin
+      pulses[i] = bru_engine_power::events[i] - events_seen[i];
+      events_seen[i] = bru_engine_power::events[i];
+    end
+
+    busy_ended = busy_now;
+    busy_now = busy;
+    rst_n_line = {rst_n_line[2:0], port_rst_n};
+    reset_near = (rst_n_line[3:1] !== 3'b111);
+    if (rst_n_line[2:0] === 3'b000) power_armed = 1'b1;
+
+    if (power_armed) begin
+      // Count each phase from its command to the next, and drop one that a reset cuts
+      taken = port_rst_n === 1'b1 && port_cmd_valid === 1'b1 && busy_ended === 1'b0 && !taken_before;
+      taken_before = taken;
+      if (port_rst_n !== 1'b1 && window_open) begin
+        window_open = 1'b0;
+        windows_cut++;
+      end
+      if (taken) begin
+        if (window_open) close_window();
+        window_open = 1'b1;
+        window_op = port_cmd_op;
+        for (int i = 0; i < bru_engine_power::watched; i++) window_events[i] = 0;
+      end
+      if (!reset_near && busy_ended === 1'b0) idle_checks++;
+
+      for (int i = 0; i < bru_engine_power::watched; i++) begin
+        if (window_open) window_events[i] += pulses[i];
+        case (bru_engine_power::kind[i])
+          bru_engine_power::BANK_RAM, bru_engine_power::TWIDDLE_RAM:
+            if (pulses[i] != 0 && busy_ended !== 1'b1) fail($sformatf("power: %s read while busy is 0", short_path(i)));
+          bru_engine_power::DATA_GATE:
+            if (!reset_near && pulses[i] != int'(port_in_valid === 1'b1))
+              fail($sformatf("power: %s %s with in_valid %b", short_path(i), pulses[i] != 0 ? "open" : "shut", port_in_valid));
+          bru_engine_power::KEY_GATE:
+            if (!reset_near && pulses[i] != int'(port_key_valid === 1'b1))
+              fail($sformatf("power: %s %s with key_valid %b", short_path(i), pulses[i] != 0 ? "open" : "shut", port_key_valid));
+          bru_engine_power::TWIDDLE_GATE:
+            if (!reset_near && pulses[i] != int'(port_tw_write === 1'b1))
+              fail($sformatf("power: %s %s with tw_write %b", short_path(i), pulses[i] != 0 ? "open" : "shut", port_tw_write));
+          bru_engine_power::LANE_GATE: begin
+            bit lane_write;
+            lane_write = tw_write_before === 1'b1 && int'(tw_lane_before) == bru_engine_power::lane[i] && busy_before === 1'b0;
+            if (!reset_near && pulses[i] != int'(lane_write))
+              fail($sformatf("power: %s %s after a lane write %b", short_path(i), pulses[i] != 0 ? "open" : "shut", lane_write));
+          end
+          default:
+            if (!reset_near && pulses[i] != 0 && busy_ended !== 1'b1)
+              fail($sformatf("power: %s open while busy is 0", short_path(i)));
+        endcase
+      end
+    end
+    busy_before = busy_ended;
+    tw_write_before = port_tw_write;
+    tw_lane_before = port_tw_lane;
+  end
+
+  // Check that the watch sees the engine's RAMs, and its gates unless they are inlined
+  task automatic power_summary();
+    int gates;
+    if (window_open) close_window();
+    gates = bru_engine_power::watched - bru_engine_power::count(bru_engine_power::BANK_RAM)
+          - bru_engine_power::count(bru_engine_power::TWIDDLE_RAM);
+    $display("[%0d] power: %0d bank RAMs, %0d twiddle RAMs and %0d clock gates watched", cycle,
+             bru_engine_power::count(bru_engine_power::BANK_RAM), bru_engine_power::count(bru_engine_power::TWIDDLE_RAM),
+             gates);
+    $display("[%0d] power: %0d phases matched their reads and clocks, %0d cut by a reset, %0d idle cycles checked",
+             cycle, windows_matched, windows_cut, idle_checks);
+    if (bru_engine_power::count(bru_engine_power::BANK_RAM) != 4 || bru_engine_power::count(bru_engine_power::TWIDDLE_RAM) != 2)
+      fail("power: the engine's six RAMs are not all watched");
+    if (gates == 0) begin
+      $display("[%0d] power: no clock gate cell in this netlist, so only the RAM reads are checked", cycle);
+    end else if (gates != ENGINE_GATES || bru_engine_power::count(bru_engine_power::DATA_GATE) != 1
+                 || bru_engine_power::count(bru_engine_power::KEY_GATE) != 1
+                 || bru_engine_power::count(bru_engine_power::TWIDDLE_GATE) != 1
+                 || bru_engine_power::count(bru_engine_power::LANE_GATE) != 3
+                 || bru_engine_power::count(bru_engine_power::MULTIPLIER_GATE) != 12) begin
+      for (int i = 0; i < bru_engine_power::watched; i++)
+        $display("power: watched %0d %s", bru_engine_power::kind[i], bru_engine_power::path[i]);
+      fail("power: the clock gates are not the engine's 35");
+    end
+    if (windows_matched == 0) fail("power: no phase's reads were compared");
+  endtask
+
   // Driver: inputs change at the falling edge, where the engine's outputs of the same cycle are
   // stable. Tasks start and end at a falling edge with that cycle's inputs not yet set.
 
@@ -592,6 +1000,17 @@ module bru_engine_tb;
     $display("[%0d] writing the twiddle tables", cycle);
     for (int t = 0; t < 2; t++)
       for (int word = 0; word < 256; word++) write_word(t, word, 4'b1111);
+  endtask
+
+  // Switch to modulus k while idle and write its forward table; the inverse table is not read
+  task automatic use_modulus(int k);
+    modulus = k;
+    q_high = moduli[k];
+    q = {q_high, 16'h0001};
+    cfg_q_high = q_high;
+    for (int i = 0; i < N; i++) twiddles[i] = moduli_twiddles[k * N + i];
+    $display("[%0d] modulus %0d, q_high = %h: writing the forward table", cycle, k, q_high);
+    for (int word = 0; word < 256; word++) write_word(0, word, 4'b1111);
   endtask
 
   // The partial-word sequence that the case generator replays
@@ -860,6 +1279,16 @@ module bru_engine_tb;
     run_plan();
   endtask
 
+  task automatic test_moduli();
+    for (int k = 0; k < MODULI; k++) begin
+      wait_idle();
+      use_modulus(k);
+      add_phase(make_phase(OP_FORWARD, SRC_MODULUS));
+      add_phase(make_phase(OP_POINTWISE, SRC_MODULUS, SRC_MODULUS));
+      run_plan();
+    end
+  endtask
+
   task automatic test_workload();
     add_step(SRC_A, 1'b0);
     add_step(SRC_B, 1'b1);
@@ -987,6 +1416,12 @@ module bru_engine_tb;
         expected_phases = 10;
         watchdog_cycles = 80000;
       end
+      "moduli": begin
+        expected_products = MODULI * N;
+        expected_results = 0;
+        expected_phases = 2 * MODULI;
+        watchdog_cycles = 60000;
+      end
       "workload": begin
         opt_sum_delay = 3;
         expected_products = 4 * N;
@@ -1004,6 +1439,8 @@ module bru_engine_tb;
 
     load_case(primary);
     cfg_q_high = q_high;
+    modulus = 0;
+    if (test_name == "moduli") load_moduli();
 
     // Reset from whatever state the engine starts in
     do_reset(RESET_CYCLES);
@@ -1016,11 +1453,13 @@ module bru_engine_tb;
       "stalls": test_stalls();
       "reset": test_reset();
       "workload": test_workload();
+      "moduli": test_moduli();
       default: test_chain();
     endcase
 
     wait_idle();
     idle(20);
+    power_summary();
 
     $display("[%0d] %0d phases, %0d product beats and %0d inverse beats checked, %0d commands ignored, %0d stray beats",
              cycle, phases_done, products_checked, results_checked, commands_ignored, junk_beats);
