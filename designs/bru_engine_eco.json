@@ -37,7 +37,8 @@
       "+test=stalls +seed=2",
       "+test=stalls +seed=3",
       "+test=reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=moduli"
     ],
     "timescale": "1ns/1ps",
     "seconds": 5
