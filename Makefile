@@ -289,7 +289,8 @@ early-tile-synth: $(TILE_EARLY_BUILD)/1_synth/bru_tile.v
 
 # The project's own checks that need no tile layout, and their bad inputs
 ci-checks: check-slvt-engine check-step-loop check-x-engine check-x-tile check-x-engine-netlist \
-	check-scan-engine test-check-scripts test-step-loop test-x test-scan test-floorplan-tile
+	check-scan-engine check-power-engine test-check-scripts test-step-loop test-x test-scan test-floorplan-tile \
+	test-power-engine
 
 # Everything of the above that a landing must pass; the own checks run in a
 # second make, which finds the netlists that the flow has just written

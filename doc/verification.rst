@@ -17,22 +17,31 @@ each of the eight digits, so every digit value occurs at every digit. The
 run writes each modulus's forward table and runs a forward and a pointwise
 phase on it, and it fails if the moduli that it loads miss a window.
 
-Every run of the engine bench also checks the power rule of the
-specification (*Quillback-BRU specification*, section *Power rule*). A
-counter is bound into each working and twiddle RAM and each clock gate cell
-of the engine. The bench then checks every cycle against ``busy`` and the
-input strobes, and it compares the reads of each RAM and the clocks of each
-multiplier stage with the rule's table when the next command or the end of
-the run closes a phase. It fails if it does not find the engine's six RAMs,
-or finds clock gates other than the engine's 35.
+The power rule of the specification (*Quillback-BRU specification*,
+section *Power rule*) is checked by ``make check-power-engine``, which runs
+every run of the engine bench with ``+power`` and with counters bound into
+each working and twiddle RAM and each clock gate cell of the engine
+(``tests/power/bru_engine_power_watch.sv``). The bench then checks every
+cycle against ``busy`` and the input strobes, and it compares the reads of
+each RAM and the clocks of each multiplier stage with the rule's table when
+the next command or the end of the run closes a phase. It fails if it does
+not find the engine's six RAMs, or finds clock gates other than the
+engine's 35. The sign-off command's bench rules forbid a bench that reaches
+inside the design, so the bench that sign-off runs carries no watch and
+prints that the rule is not checked. ``make test-power-engine`` applies
+``tests/power/bank_read_stuck.patch`` to a copy of the RTL and sees every
+run fail.
 
 Mutants that no test catches
 ----------------------------
 
-With the moduli run and the power check, the engine bench catches all 30
-mutants of the all-modules draw and all 20 in control logic. One more
-control mutant, the twiddle write gate's reset term stuck at 0, is set
-aside by the sign-off command's rule. The tile figures are those of the
+With the moduli run and the power check bound in, the engine bench caught
+all 30 mutants of the all-modules draw and all 20 in control logic. The
+sign-off command's bench does not hold the power watch, so in its own draw
+the mutants that only cost power survive again, and the run of
+``runs/2026-12-26-release.rst`` gives the figures. One more control mutant,
+the twiddle write gate's reset term stuck at 0, is set aside by the
+sign-off command's rule. The tile figures are those of the
 last tile mutant runs in CI: the tile bench catches 26 of the 30 mutants of
 the all-modules draw and 18 or more of the 20 in control logic. Each
 survivor below was worked through the RTL, and no input sequence that the
@@ -58,9 +67,10 @@ Mutants caught by the moduli run and the power check
 
 The mutants below survived every earlier engine run. Each was applied by
 hand to a copy of the RTL outside the repository, and the bench was built
-on the copy. The earlier ten runs passed on every one of them. The new
-bench fails on each, with the first message shown. The unchanged RTL
-passes all eleven runs.
+on the copy with the power watch bound in. The earlier ten runs passed on
+every one of them. The new bench fails on each, with the first message
+shown. The unchanged RTL passes all eleven runs. Only the first row is
+caught by the bench that sign-off runs, which has no power watch.
 
 =============================================================================== ============ ========================================================================
 mutant                                                                          failing runs first message
@@ -99,10 +109,11 @@ Known weaknesses
   in ``tests/unit/engine/run.sh``.
 * The engine bench never sends more beats than a phase takes, and never
   sends a sum in the same cycle as its product.
-* The gate-level runs in sign-off simulate each clock gate cell as an
-  inlined latch, so there the power check finds no gate and checks only
-  the RAM reads. It prints ``no clock gate cell in this netlist`` in every
-  such run. The gate part runs on the RTL and on every mutant.
+* The power check runs on the RTL alone. The sign-off command's bench
+  may not reach inside the design, so its gate-level runs and its mutants
+  carry no power watch. On a netlist whose clock gate cells are simulated
+  as inlined latches, the check would find no gate and check only the RAM
+  reads (it prints ``no clock gate cell in this netlist``).
 * The power check recognises a gate by its instance path below the engine
   (``u_data_gate``, ``u_key_gate``, ``u_twiddle_gate``, ``g_stage``,
   ``u_mul``). A renamed gate makes the count of 35 fail, not pass.

@@ -32,7 +32,7 @@ $(CELL_MODELS): scripts/cell_models.py $(wildcard $(KIT_CELL_MODELS)/*.v) | $(BU
 	test-checks test-check-scripts test-step-loop test-x test-scan test-flat-timing
 
 checks: check-slvt-engine check-slvt-tile check-step-loop check-x-engine check-x-tile \
-	check-x-engine-netlist check-x-tile-netlist check-scan-engine check-scan-tile
+	check-x-engine-netlist check-x-tile-netlist check-scan-engine check-scan-tile check-power-engine
 
 # SLVT share of each level's latest netlist
 check-slvt-engine:
@@ -322,7 +322,7 @@ flat-timing-placed-shift: $(FLAT_PLACED_INPUTS)
 	$(call flat_estimated,shift,$(TILE_SHIFT_SDC))
 
 # Tests of these checks, each on a deliberately bad input that must fail
-test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing test-floorplan-tile
+test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing test-floorplan-tile test-power-engine
 
 test-check-scripts:
 	python3 -m unittest -v tests.test_own_checks
@@ -371,3 +371,43 @@ test-flat-timing: $(FLAT_PLACED_INPUTS)
 	  echo "test-flat-timing: FAIL the unmeetable constraints passed"; exit 1; fi
 	@grep "FAIL setup slack" $(FLAT_PLACED)/flat_late.log
 	@echo "test-flat-timing: PASS the unmeetable constraints fail"
+
+# Engine power rule: every run of the engine bench with counters bound into
+# the engine's RAMs and clock gates, which a sign-off bench may not hold
+POWER_BUILD := $(CHECKS_BUILD)/power
+POWER_WATCH := tests/power/bru_engine_power_watch.sv
+POWER_RUNS_SCRIPT := import json; print("\n".join(json.load(open("designs/bru_engine.json"))["bench"]["plusargs"]))
+
+# $(call power_runs,FOLDER,RTL_ROOT): build the bench on the RTL below RTL_ROOT, run each of its runs
+power_runs = \
+	mkdir -p $(1) && echo "power: building the engine bench on $(2)" && \
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+	  --top-module bru_engine_tb $(addprefix $(2)/,$(ENGINE_RTL_FILES)) tb/bru_engine_tb.sv $(POWER_WATCH) \
+	  --Mdir $(1)/obj -o bru_engine_tb > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
+	python3 -c '$(POWER_RUNS_SCRIPT)' > $(1)/runs.txt && test -s $(1)/runs.txt && \
+	failed=0; while read -r run; do \
+	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
+	  $(1)/obj/bru_engine_tb $$run +power +period_ns=0.909 > $(1)/$$name.log 2>&1; \
+	  if grep -qx "BENCH PASS" $(1)/$$name.log && ! grep -q "BENCH FAIL" $(1)/$$name.log; then \
+	    echo "power: $$name: PASS $$(grep -m1 'phases matched' $(1)/$$name.log | sed 's/^\[[0-9]*\] power: //')"; \
+	  else echo "power: $$name: FAIL $$(grep -m1 'power:' $(1)/$$name.log)"; failed=$$((failed + 1)); fi; \
+	done < $(1)/runs.txt; \
+	echo "power: $$failed of $$(wc -l < $(1)/runs.txt) runs failed"; test $$failed -eq 0
+
+.PHONY: check-power-engine test-power-engine
+
+check-power-engine: | $(BUILD)
+	@$(call power_runs,$(POWER_BUILD)/rtl,.)
+
+# The check on RTL whose bank RAMs read in every cycle, which every run must fail
+test-power-engine: | $(BUILD)
+	@rm -rf $(POWER_BUILD)/bad && mkdir -p $(POWER_BUILD)/bad
+	@tar -cf - $(ENGINE_RTL_FILES) | tar -xf - -C $(POWER_BUILD)/bad
+	@patch -s -p1 -d $(POWER_BUILD)/bad < tests/power/bank_read_stuck.patch
+	@if ( $(call power_runs,$(POWER_BUILD)/bad/check,$(POWER_BUILD)/bad) ) > $(POWER_BUILD)/bad/check.log 2>&1; then \
+	  cat $(POWER_BUILD)/bad/check.log; echo "test-power-engine: FAIL the check passed on the bad RTL"; exit 1; fi
+	@failed=$$(grep -c ": FAIL .*power: .* read while busy is 0" $(POWER_BUILD)/bad/check.log); \
+	  runs=$$(wc -l < $(POWER_BUILD)/bad/check/runs.txt); \
+	  if [ "$$failed" -ne "$$runs" ]; then cat $(POWER_BUILD)/bad/check.log; \
+	    echo "test-power-engine: FAIL $$failed of $$runs runs failed on a read while busy is 0"; exit 1; fi; \
+	  echo "test-power-engine: PASS all $$runs runs failed on the bad RTL with a read while busy is 0"

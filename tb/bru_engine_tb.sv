@@ -66,55 +66,6 @@ package bru_engine_power;
 
 endpackage
 
-module bru_engine_bank_watch (
-  input logic rclk,
-  input logic ren_in
-);
-
-  int index;
-
-  initial index = bru_engine_power::enter(bru_engine_power::BANK_RAM, $sformatf("%m"));
-
-  always @(posedge rclk) begin
-    if (ren_in === 1'b1) bru_engine_power::events[index]++;
-  end
-
-endmodule
-
-module bru_engine_twiddle_watch (
-  input logic clk,
-  input logic ce_in,
-  input logic we_in
-);
-
-  int index;
-
-  initial index = bru_engine_power::enter(bru_engine_power::TWIDDLE_RAM, $sformatf("%m"));
-
-  always @(posedge clk) begin
-    if (ce_in === 1'b1 && we_in === 1'b0) bru_engine_power::events[index]++;
-  end
-
-endmodule
-
-module bru_engine_gate_watch (
-  input logic GCLK
-);
-
-  int index;
-
-  initial index = bru_engine_power::enter_gate($sformatf("%m"));
-
-  always @(posedge GCLK) begin
-    bru_engine_power::events[index]++;
-  end
-
-endmodule
-
-bind fakeregfile_128x64 bru_engine_bank_watch u_power_watch (.rclk(rclk), .ren_in(ren_in));
-bind fakeram_256x128 bru_engine_twiddle_watch u_power_watch (.clk(clk), .ce_in(ce_in), .we_in(we_in));
-bind ICGx1_ASAP7_75t_R bru_engine_gate_watch u_power_watch (.GCLK(GCLK));
-
 module bru_engine_tb;
 
   import bru_pkg::*;
@@ -880,8 +831,15 @@ module bru_engine_tb;
   end
 
   // Check that the watch sees the engine's RAMs, and its gates unless they are inlined
+  // The watch is bound only by the project's own power run (+power), because
+  // a sign-off bench may not reach inside the engine
   task automatic power_summary();
     int gates;
+    if (!$test$plusargs("power")) begin
+      $display("[%0d] power: rule not checked, since the run has no +power and no watch", cycle);
+      if (bru_engine_power::watched != 0) fail("power: a watch is bound to a run without +power");
+      return;
+    end
     if (window_open) close_window();
     gates = bru_engine_power::watched - bru_engine_power::count(bru_engine_power::BANK_RAM)
           - bru_engine_power::count(bru_engine_power::TWIDDLE_RAM);
