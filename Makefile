@@ -134,7 +134,7 @@ $(ENGINE_BUILD)/3_place/bru_engine.odb: $(ENGINE_BUILD)/stamps/place
 place-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
 	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
 	  --def $(ENGINE_BUILD)/3_place/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures \
-	  --chains $(ENGINE_BUILD)/3_place/bru_engine.v
+	  --utilization $(ENGINE_UTILIZATION) --chains $(ENGINE_BUILD)/3_place/bru_engine.v
 
 # Engine clock tree and its repair
 $(ENGINE_BUILD)/stamps/cts: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_CTS_FLOW) $(ENGINE_FLOW_SDC)
@@ -185,10 +185,13 @@ $(ENGINE_BUILD)/6_final/bru_engine.gds: $(ENGINE_BUILD)/stamps/gds
 
 gds-engine: $(ENGINE_BUILD)/6_final/bru_engine.gds
 
-# Floorplan and scan targets, on the floorplan's DEF
+# Floorplan and scan targets, on the floorplan's DEF. The frozen outline was
+# sized at 54% starting utilization, which later netlists must stay near.
+ENGINE_UTILIZATION := 0.54
 check-floorplan-engine: $(ENGINE_BUILD)/2_floorplan/bru_engine.odb
 	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
-	  --def $(ENGINE_BUILD)/2_floorplan/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures
+	  --def $(ENGINE_BUILD)/2_floorplan/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures \
+	  --utilization $(ENGINE_UTILIZATION)
 
 # Equivalence of the placed netlist with the RTL
 $(ENGINE_BUILD)/stamps/equivalence: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_RTL) $(EQUIVALENCE_FILES) tools/tools.mk

@@ -259,19 +259,27 @@ def check_layers(report, design, settings, limits):
     report.check(f"no signal wire above {top}", not above, ", ".join(above))
 
 
-def check_utilization(report, figures, settings):
-    """Starting utilization as planned."""
+def check_utilization(report, figures, settings, planned):
+    """Starting utilization as planned, and the frozen core width."""
     values = {}
     for line in pathlib.Path(figures).read_text().splitlines():
         words = line.split()
         if len(words) == 2:
             values[words[0]] = float(words[1])
-    planned = float(settings["utilization"])
+    if planned is None and "utilization" in settings:
+        planned = float(settings["utilization"])
+    report.check("planned starting utilization given", planned is not None)
     found = values.get("utilization")
     report.check("starting utilization recorded", found is not None)
-    if found is not None:
+    if found is not None and planned is not None:
         report.check(f"starting utilization {100 * found:.1f}% within 1 point of {100 * planned:.0f}%",
                      abs(found - planned) <= 0.01)
+    if "core_sites" in settings:
+        width = values.get("core_width_um")
+        frozen = int(settings["core_sites"]) * float(settings["site_width"])
+        report.check(f"core width the frozen {settings['core_sites']} sites ({frozen:.3f} um)",
+                     width is not None and abs(width - frozen) <= TOLERANCE,
+                     "not recorded" if width is None else f"{width:.3f} um")
     height = values.get("core_height_um")
     if height is not None:
         report.check(f"core height {height:.2f} um within the die height",
@@ -351,6 +359,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings file")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--figures", help="the floorplan stage's starting figures")
+    parser.add_argument("--utilization", type=float, help="the planned starting utilization")
     parser.add_argument("--chains", help="a stitched netlist whose scan chains are traced")
     parser.add_argument("--limits", default="signoff/bru_engine.limits.toml")
     parser.add_argument("--lef", action="append", help="LEF files with the cell and RAM sizes")
@@ -374,7 +383,7 @@ def main():
     check_pins(report, design, settings, core)
     check_layers(report, design, settings, limits)
     if args.figures:
-        check_utilization(report, args.figures, settings)
+        check_utilization(report, args.figures, settings, args.utilization)
     if args.chains:
         check_chains(report, args.chains, settings)
     print(f"check_floorplan: {report.failures} failed", flush=True)

@@ -52,6 +52,8 @@ BAD_CASES = {
                          "+ LAYER M5 ( -29700 -144 ) ( 29700 144 )\n        + FIXED ( 30240 5400 )", "VDD and VSS"),
     "signal layers above the limit": ("settings.tcl", "set signal_layers M2-M6", "set signal_layers M2-M7", "signal layers"),
     "utilization off the plan": ("good.figures", "utilization 0.5401", "utilization 0.62", "starting utilization"),
+    "no planned utilization": ("settings.tcl", "set utilization 0.54\n", "", "planned starting utilization"),
+    "core wider than the frozen sites": ("good.figures", "core_width_um 59.4", "core_width_um 59.454", "frozen 1100 sites"),
     "chain cut in the middle": ("chains.v", ".SI(n0));", ".SI(n2));", "chain 0 runs"),
     "chain ending elsewhere": ("chains.v", ".QN(scan_out[1]),", ".QN(n9),", "chain 1 runs"),
     "chain ending on a synchronizer": ("chains.v", "\\f3$_DFF_P_ ", "\\u_sync.stage1$_DFF_P_ ", "synchronizer"),

@@ -3,6 +3,7 @@ set rams {fakeregfile_128x64}
 set site_width 0.054
 set row_height 0.27
 set utilization 0.54
+set core_sites 1100
 set die_height_max 43.2
 set core_margin 0.54
 set macro_halo 2.16
