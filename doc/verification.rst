@@ -38,10 +38,13 @@ Mutants that no test catches
 With the moduli run and the power check bound in, the engine bench caught
 all 30 mutants of the all-modules draw and all 20 in control logic. The
 sign-off command's bench does not hold the power watch, so in its own draw
-the mutants that only cost power survive again, and the run of
-``runs/2026-12-26-release.rst`` gives the figures. One more control mutant,
-the twiddle write gate's reset term stuck at 0, is set aside by the
-sign-off command's rule. The tile figures are those of the
+(``runs/2026-12-26-release.rst``) the engine bench catches 28 of 30 and 18
+of 20. The four survivors only cost power, and ``make check-power-engine``
+catches each of them (table below): ``scan_en`` stuck at 1 at ``u_even``'s
+operand gate, bank 3's ``read_even_bank == 2'(bank)`` stuck at 1, the
+output register gate's reset term stuck at 1, and ``bank_load[3]`` stuck at
+1. One more control mutant, the twiddle write gate's reset term stuck at 0,
+is set aside by the sign-off command's rule. The tile figures are those of the
 last tile mutant runs in CI: the tile bench catches 26 of the 30 mutants of
 the all-modules draw and 18 or more of the 20 in control logic. Each
 survivor below was worked through the RTL, and no input sequence that the
