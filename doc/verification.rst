@@ -44,11 +44,10 @@ catches each of them (table below): ``scan_en`` stuck at 1 at ``u_even``'s
 operand gate, bank 3's ``read_even_bank == 2'(bank)`` stuck at 1, the
 output register gate's reset term stuck at 1, and ``bank_load[3]`` stuck at
 1. One more control mutant, the twiddle write gate's reset term stuck at 0,
-is set aside by the sign-off command's rule. The tile figures are those of the
-last tile mutant runs in CI: the tile bench catches 26 of the 30 mutants of
-the all-modules draw and 18 or more of the 20 in control logic. Each
-survivor below was worked through the RTL, and no input sequence that the
-interface allows changes an output in any cycle:
+is set aside by the sign-off command's rule. In the release draw the tile
+bench catches 26 of the 30 mutants of the all-modules draw and all 20 in
+control logic. Each survivor below was worked through the RTL, and no input
+sequence that the interface allows changes an output in any cycle:
 
 * Tile, read-out bank enable of the accumulator (``bru_acc``, bit 1 of the
   read-out demultiplexer inverted). Bank 1 is then read on the other three
@@ -136,17 +135,19 @@ Known weaknesses
 What sign-off leaves out
 ------------------------
 
-The sign-off runs of ``runs/2026-12-26-rebuild.rst`` passed with these
+The sign-off runs of ``runs/2026-12-26-release.rst`` passed with these
 notes, each a part of the design that the sign-off command did not judge,
 or judged only in part. None is checked in full by another run.
 
 * DRC runs the deck on a sample of windows: 36 of the engine's 132 and 207
-  of the tile's 1,035 in each draw. Eight draws of the frozen tile, four of
-  the ECO'd tile and four of each engine have passed
-  (``runs/2026-12-26-drc-draws.rst``); draws may repeat windows, their
-  union was not counted, and no run covered every window. Markers in rules that the kit's stock blocks also
-  break (12 rules at the engine, about 14,900 markers; 15 at the tile,
-  about 256,000) are not judged.
+  of the tile's 1,035 in each draw. The release run made one draw on each
+  layout. The further draws of ``runs/2026-12-26-drc-draws.rst`` (eight of
+  the frozen tile, four of the ECO'd tile and four of each engine) were on
+  the earlier layouts, before the fanout limit and the scan-link delays;
+  draws may repeat windows, their union was not counted, and no run covered
+  every window. Markers in rules that the kit's stock blocks also break
+  (11 rules at the engine, about 15,000 to 16,000 markers; 15 at the tile,
+  about 258,000) are not judged.
 * The RAMs are black boxes in DRC and LVS, taken as their LEF pins. Their
   timing views are typical only, so paths that touch them are estimates at
   SS and FF, and their power is only what their Liberty and the

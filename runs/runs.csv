@@ -29,3 +29,10 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-26,bru_tile_eco,drc draws,runs/2026-12-26-drc-draws.rst,,,,,0,
 2026-12-26,bru_engine,drc draws,runs/2026-12-26-drc-draws.rst,,,,,0,
 2026-12-26,bru_engine_eco,drc draws,runs/2026-12-26-drc-draws.rst,,,,,0,
+2026-12-26,bru_engine,signoff,runs/2026-12-26-closure.rst,30.7,0.0,10.2,0,0,3211.4
+2026-12-26,bru_tile,signoff,runs/2026-12-26-closure.rst,31.1,0.0,5.2,0,0,4380.1
+2026-12-26,bru_engine_eco,signoff,runs/2026-12-26-closure.rst,30.8,0.0,11.3,0,0,3240.0
+2026-12-26,bru_engine,release signoff,runs/2026-12-26-release.rst,30.7,0.0,10.2,0,0,3211.4
+2026-12-26,bru_tile,release signoff,runs/2026-12-26-release.rst,31.1,0.0,5.2,0,0,4380.1
+2026-12-26,bru_engine_eco,release signoff,runs/2026-12-26-release.rst,30.8,0.0,11.3,0,0,3240.0
+2026-12-26,bru_tile_eco,release signoff,runs/2026-12-26-release.rst,31.1,0.0,5.2,0,0,4380.1
