@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan check of the tile's final layout against the tile's targets.
-
-Reads the tile's DEF, the tile flow's settings, the LEF abstracts of the
-cells, RAMs and engine, the technology LEF and the tile port table of the
-interface document, and checks the outline, the engine places, the engine
-channels, the RAM rows and their pin edges, the halos, the port edges and
-the routing layers of the signal nets. A DEF section that is missing, or a
-statement that is not understood, fails the check.
-"""
+"""Tile floorplan check."""
 
 import argparse
 import collections
@@ -22,13 +14,11 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from check_floorplan import TOLERANCE, Report, read_settings  # noqa: E402
 
 ENGINE = "bru_engine"
-# Key buffer and accumulator RAMs of the RTL (bru_ram_key, bru_ram_acc) and
-# their numbers, as the specification's floorplan section gives them
+# Key buffer and accumulator RAMs and their counts
 KEY_RAM = ("fakeram7_256x256", 4)
 ACC_RAM = ("fakeram7_256x32", 8)
 
-# The specification's engine placement table: place, engine, rotation (as its
-# DEF orientation) and the edge and end that its ports face
+# Engine places: place, engine, DEF orientation, and the edge and end of its ports
 ENGINE_PLACES = (
     ("north-west", 0, "N", "east", "south"),
     ("south-west", 1, "FS", "east", "north"),
