@@ -73,7 +73,10 @@ def main():
     if failures:
         sys.exit(f"merge_gds.py: {failures} errors, no GDS written")
 
-    merged.write(args.out)
+    # Write without time stamps, so that the same layout gives the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"merge_gds.py: wrote {args.out}, {merged.cells()} cells")
 
 
