@@ -56,7 +56,7 @@ TILE_SHIFT_SDC := constraints/bru_tile_shift.sdc
 TILE_FLOW_SDC := constraints/bru_tile_flow.sdc
 
 ENGINE_FLOORPLAN_FLOW := $(addprefix flow/engine/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-ENGINE_PLACE_FLOW := $(addprefix flow/engine/,settings.tcl place.tcl scan_stitch.tcl)
+ENGINE_PLACE_FLOW := $(addprefix flow/engine/,settings.tcl place.tcl scan_stitch.tcl) flow/spare_cells.tcl
 ENGINE_CTS_FLOW := $(addprefix flow/engine/,settings.tcl cts.tcl)
 ENGINE_ROUTE_FLOW := $(addprefix flow/engine/,settings.tcl route.tcl)
 ENGINE_FINISH_FLOW := $(addprefix flow/engine/,settings.tcl finish.tcl)

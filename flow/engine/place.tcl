@@ -13,6 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place once for locations, then stitch the chains by them
 global_placement -density $placement_density
+
+# Add the spare groups where the cells now stand; the scan flops are already
+# swapped, and the stitch leaves the spares out
+source [file dirname [info script]]/../spare_cells.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Buffer the ports, so that every switching port has its own cell
@@ -57,6 +61,7 @@ set figures [open $out/place.figures w]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
+set spare_cells 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -64,6 +69,8 @@ foreach inst [$block getInsts] {
   set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    incr spare_cells
   } elseif {[$master getName] ne $tap_cell} {
     incr cells
     set cell_area [expr {$cell_area + $area}]
@@ -72,6 +79,7 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
 puts $figures "cells $cells"
+puts $figures "spare_cells $spare_cells"
 puts $figures "cell_area_um2 $cell_area"
 puts $figures "utilization [expr {($cell_area + $macro_area) / $core_area}]"
 foreach corner $corners {

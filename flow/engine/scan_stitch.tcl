@@ -9,7 +9,7 @@ set band_height [expr {10.0 * $dbu}]
 # ports are
 set flops {}
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

@@ -78,6 +78,11 @@ set scan_map {
 # Placement
 set placement_density 0.60
 
+# Spare cells
+# Groups are placed until every row, sampled every 2.16 um, lies within 23 um
+# of a group centre, which keeps each cell within about 25 um of a group.
+set spare_radius 24.0
+
 # Clock tree
 # The tree is built from RVT buffers. Its skew is bounded, because the tree
 # builder otherwise spends skew on setup.
@@ -201,6 +206,7 @@ proc report_stage_figures {out stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
+  set spare_cells 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -208,6 +214,8 @@ proc report_stage_figures {out stage} {
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      incr spare_cells
     } elseif {![$master isFiller] && [$master getName] ne $tap_cell} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -217,6 +225,7 @@ proc report_stage_figures {out stage} {
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
   set figures [open $out/$stage.figures w]
   puts $figures "cells $cells"
+  puts $figures "spare_cells $spare_cells"
   puts $figures "cell_area_um2 $cell_area"
   puts $figures "utilization [expr {($cell_area + $macro_area) / $core_area}]"
   foreach corner $corners {

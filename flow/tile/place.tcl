@@ -13,6 +13,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Place once for locations, then stitch the top's chains by them
 global_placement -density $placement_density -random_seed $placement_seed
+
+# Add the spare groups where the cells now stand; the scan flops are already
+# swapped, and the stitch leaves the spares out
+source [file dirname [info script]]/../spare_cells.tcl
 source [file dirname [info script]]/scan_stitch.tcl
 
 # Buffer the ports, so that every switching port has its own cell
@@ -74,10 +78,15 @@ foreach corner $corners {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set cells 0
+set spare_cells 0
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getName] eq $tap_cell} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
     continue
   }
   incr cells
@@ -108,6 +117,7 @@ while {[llength $nets]} {
   set tree_fanout [expr {max($tree_fanout, $loads)}]
 }
 puts $figures "cells $cells"
+puts $figures "spare_cells $spare_cells"
 puts $figures "cell_area_um2 $cell_area"
 puts $figures "scan_en_tree_buffers $tree_buffers"
 puts $figures "scan_en_tree_max_fanout $tree_fanout"

@@ -86,7 +86,7 @@ proc remove_unread {net} {
 
 # Collect the scan flops with their centres, by clock
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
     continue
   }
   set box [$inst getBBox]

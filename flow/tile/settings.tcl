@@ -98,6 +98,13 @@ set scan_map {
 set placement_density 0.55
 set placement_seed 1
 
+# Spare cells
+# As in the engine, within about 25 um of every cell. Groups in the register
+# strip also hold a flop on the register port's clock.
+set spare_radius 24.0
+set spare_register_clock clk_reg
+set spare_register_strip $register_strip
+
 # Clock tree
 # Both trees are built from RVT buffers, with the skew bounded as in the engine.
 # The clock wires are estimated with M5's values, because the platform's clock
@@ -319,6 +326,7 @@ proc report_stage_figures {out stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
+  set spare_cells 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -326,6 +334,8 @@ proc report_stage_figures {out stage} {
     set area [expr {[$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match spare_* [$inst getName]]} {
+      incr spare_cells
     } elseif {![$master isFiller] && [$master getName] ne $tap_cell} {
       incr cells
       set cell_area [expr {$cell_area + $area}]
@@ -335,6 +345,7 @@ proc report_stage_figures {out stage} {
   set core_area [expr {[$core dx] * double([$core dy]) / $dbu / $dbu}]
   set figures [open $out/$stage.figures w]
   puts $figures "cells $cells"
+  puts $figures "spare_cells $spare_cells"
   puts $figures "cell_area_um2 $cell_area"
   puts $figures "utilization [expr {($cell_area + $macro_area) / $core_area}]"
   foreach corner $corners {

@@ -1,7 +1,7 @@
 # Tile flow, included by the top Makefile
 
 TILE_FLOW := $(addprefix flow/tile/,settings.tcl floorplan.tcl pins.tcl pdn.tcl place.tcl scan_stitch.tcl) \
-	flow/engine/scan_swap.tcl
+	flow/engine/scan_swap.tcl flow/spare_cells.tcl
 TILE_CTS_FLOW := $(addprefix flow/tile/,settings.tcl cts.tcl)
 TILE_ROUTE_FLOW := $(addprefix flow/tile/,settings.tcl route.tcl)
 TILE_FINISH_FLOW := $(addprefix flow/tile/,settings.tcl finish.tcl)
