@@ -134,7 +134,7 @@ $(ENGINE_BUILD)/3_place/bru_engine.odb: $(ENGINE_BUILD)/stamps/place
 place-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
 	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
 	  --def $(ENGINE_BUILD)/3_place/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures \
-	  --utilization $(ENGINE_UTILIZATION) --chains $(ENGINE_BUILD)/3_place/bru_engine.v
+	  --utilization $(ENGINE_UTILIZATION) --chains $(ENGINE_BUILD)/3_place/bru_engine.v --spares placed
 
 # Engine clock tree and its repair
 $(ENGINE_BUILD)/stamps/cts: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_CTS_FLOW) $(ENGINE_FLOW_SDC)
@@ -192,6 +192,18 @@ check-floorplan-engine: $(ENGINE_BUILD)/2_floorplan/bru_engine.odb
 	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
 	  --def $(ENGINE_BUILD)/2_floorplan/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures \
 	  --utilization $(ENGINE_UTILIZATION)
+
+# Floorplan and spare cells of the final engine, before and after the ECO,
+# with the spare flops on the built clock tree
+.PHONY: check-spares-engine check-spares-engine-eco
+
+check-spares-engine:
+	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
+	  --def $(ENGINE_BUILD)/6_final/bru_engine.def --spares final
+
+check-spares-engine-eco:
+	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
+	  --def $(ECO_ENGINE_BUILD)/6_final/bru_engine.def --spares final
 
 # Equivalence of the placed netlist with the RTL
 $(ENGINE_BUILD)/stamps/equivalence: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_RTL) $(EQUIVALENCE_FILES) tools/tools.mk
@@ -334,7 +346,8 @@ signoff:
 	$(MAKE) signoff-eco-tile
 	$(MAKE) signoff-checks
 
-signoff-checks: checks check-floorplan-engine check-floorplan-tile check-floorplan-tile-eco \
+signoff-checks: checks check-floorplan-engine check-spares-engine check-spares-engine-eco \
+	check-floorplan-tile check-floorplan-tile-eco \
 	check-ram-power-engine check-ram-power-tile \
 	flat-timing scan-links flat-timing-eco scan-links-eco
 

@@ -8,6 +8,8 @@ import re
 import sys
 import tomllib
 
+import spare_check
+
 # DEF orientations that the floorplan allows for RAMs: R0, R180, MY, MX
 ALLOWED_ORIENTATIONS = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX"}
 # Orientations whose pin edge (the LEF's left edge) ends up on the east side
@@ -363,7 +365,9 @@ def main():
     parser.add_argument("--chains", help="a stitched netlist whose scan chains are traced")
     parser.add_argument("--limits", default="signoff/bru_engine.limits.toml")
     parser.add_argument("--lef", action="append", help="LEF files with the cell and RAM sizes")
+    spare_check.add_options(parser)
     args = parser.parse_args()
+    spare_check.check_options(parser, args)
 
     settings = read_settings(args.settings)
     platform = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
@@ -372,6 +376,9 @@ def main():
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
     print(f"check_floorplan: {args.def_file} against {args.settings}", flush=True)
+    if not pathlib.Path(args.def_file).is_file():
+        print(f"check_floorplan: FAIL input {args.def_file}: no such file", flush=True)
+        sys.exit(1)
     design = read_def(args.def_file)
     margin = float(settings["core_margin"])
     die = design["die"]
@@ -386,6 +393,7 @@ def main():
         check_utilization(report, args.figures, settings, args.utilization)
     if args.chains:
         check_chains(report, args.chains, settings)
+    spare_check.run(report, args, args.def_file, lefs, settings)
     print(f"check_floorplan: {report.failures} failed", flush=True)
     sys.exit(1 if report.failures else 0)
 

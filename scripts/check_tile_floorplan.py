@@ -11,6 +11,7 @@ import sys
 import traceback
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import spare_check  # noqa: E402
 from check_floorplan import TOLERANCE, Report, read_settings  # noqa: E402
 
 ENGINE = "bru_engine"
@@ -762,14 +763,17 @@ def main():
     parser.add_argument("--engine-lef", required=True, help="the engine's abstract")
     parser.add_argument("--tech-lef", default=str(platform / "lef/asap7_tech_1x_201209.lef"))
     parser.add_argument("--lef", action="append", help="LEF files of the cells and RAMs")
+    spare_check.add_options(parser)
     args = parser.parse_args()
+    spare_check.check_options(parser, args)
     lefs = args.lef or [str(platform / "lef" / name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         f"{KEY_RAM[0]}.lef", f"{ACC_RAM[0]}.lef")]
 
     report = Report("check_tile_floorplan")
     print(f"check_tile_floorplan: {args.def_file} against {args.settings}", flush=True)
-    for path in [args.def_file, args.settings, args.interface, args.engine_lef, args.tech_lef] + lefs:
+    for path in [args.def_file, args.settings, args.interface, args.engine_lef, args.tech_lef] + lefs \
+            + ([args.used_spares] if args.used_spares else []):
         if not pathlib.Path(path).is_file():
             report.check(f"input {path}", False, "no such file")
     if report.failures:
@@ -804,6 +808,7 @@ def main():
     if ports is not None:
         check_ports(report, design, settings, ports)
     check_layers(report, design, settings, routing_layers)
+    spare_check.run(report, args, args.def_file, lefs + [args.engine_lef], settings)
     print(f"check_tile_floorplan: {report.failures} failed", flush=True)
     sys.exit(1 if report.failures else 0)
 

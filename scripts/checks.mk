@@ -120,7 +120,7 @@ check-ram-power-tile:
 
 # Floorplan targets of the tile's final layout, before and after the engine
 # ECO: outline, engine places and channels, RAM rows and pin edges, halos,
-# port edges and the signal layers
+# port edges, the signal layers and the spare cells
 TILE_FLOORPLAN_CHECK = python3 scripts/check_tile_floorplan.py --settings flow/tile/settings.tcl \
 	--tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(TILE_RAM_LEFS),--lef $(lef))
 
@@ -128,20 +128,26 @@ TILE_FLOORPLAN_CHECK = python3 scripts/check_tile_floorplan.py --settings flow/t
 
 check-floorplan-tile:
 	$(TILE_FLOORPLAN_CHECK) --interface doc/interface.rst --def $(TILE_BUILD)/6_final/bru_tile.def \
-	  --engine-lef $(ENGINE_VIEW_DIR)/bru_engine.lef
+	  --engine-lef $(ENGINE_VIEW_DIR)/bru_engine.lef --spares final
 
 check-floorplan-tile-eco:
 	$(TILE_FLOORPLAN_CHECK) --interface doc/interface.rst --def $(ECO_TILE_BUILD)/6_final/bru_tile.def \
-	  --engine-lef $(ECO_ENGINE_VIEW_DIR)/bru_engine.lef
+	  --engine-lef $(ECO_ENGINE_VIEW_DIR)/bru_engine.lef --spares final
 
 # The check on a small good tile, which must pass, and on bad copies of it,
 # each of which must fail with its own line: CASE:PATTERN, a dot for a space
 TILE_FLOORPLAN_CASES := tests/cases/floorplan
 TILE_FLOORPLAN_BAD := engine_orientation:u_engine2.rotation wide_channel:west.channel m8_wire:signal.wire.on.M8 \
 	key_port_south:key.stream:.ports.on.the.north.edge cell_in_halo:halo ram_pins_away:pin.edge.faces \
-	no_nets:DEF.holds unparsed_line:statements.all.understood
+	no_nets:DEF.holds unparsed_line:statements.all.understood \
+	spare_resized:spare.cells.keep.their.inserted.masters:.spare_g01_nand2_1 \
+	spare_no_register_flop:g00.lacks.dff_reg \
+	spare_register_clock:spare_g00_dff_reg.CLK.on.clknet_0_clk:.tree.of.clk,.not.clk_reg \
+	spare_port_clock:spare_g01_dff.CLK.on.clk:.the.clk.port \
+	spare_output:spare.outputs.open:.spare_g01_inv_0.Y.drives.spare_fix \
+	spare_far:within.25.um.of.a.spare.group:.worst.92.13.um,.u_buf
 tile_floorplan_case = $(TILE_FLOORPLAN_CHECK) --interface $(TILE_FLOORPLAN_CASES)/tile_interface.rst \
-	--engine-lef $(TILE_FLOORPLAN_CASES)/tile_engine.lef --def $(TILE_FLOORPLAN_CASES)/tile_$(1).def
+	--engine-lef $(TILE_FLOORPLAN_CASES)/tile_engine.lef --def $(TILE_FLOORPLAN_CASES)/tile_$(1).def --spares final
 
 test-floorplan-tile:
 	@output=$$($(call tile_floorplan_case,good) 2>&1) \

@@ -16,3 +16,4 @@ set supply_pin_layer M6
 set signal_layers M2-M6
 set clock_layers M4-M6
 set scan_chains 2
+set clock_port clk
