@@ -333,6 +333,9 @@ include scripts/checks.mk
 # Engine ECO
 -include eco/eco.mk
 
+# Metal-only change of the tile
+-include eco/metal/metal.mk
+
 # Both levels from RTL to GDS and through the ECO, their whole sign-off in
 # turn (a tile's run needs its engine's), and the project's own checks on the
 # results
@@ -344,12 +347,13 @@ signoff:
 	$(MAKE) equivalence-eco-engine
 	$(MAKE) signoff-eco-engine
 	$(MAKE) signoff-eco-tile
+	$(MAKE) signoff-eco-metal
 	$(MAKE) signoff-checks
 
 signoff-checks: checks check-floorplan-engine check-spares-engine check-spares-engine-eco \
-	check-floorplan-tile check-floorplan-tile-eco \
+	check-floorplan-tile check-floorplan-tile-eco check-floorplan-tile-metal \
 	check-ram-power-engine check-ram-power-tile \
-	flat-timing scan-links flat-timing-eco scan-links-eco
+	flat-timing scan-links flat-timing-eco scan-links-eco flat-timing-metal scan-links-metal
 
 # Hand-off folders in build/handoff: each level before and after the ECO, and
 # the flat checks of both, each folder with its files' checksums in SHA256SUMS

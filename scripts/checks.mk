@@ -124,7 +124,7 @@ check-ram-power-tile:
 TILE_FLOORPLAN_CHECK = python3 scripts/check_tile_floorplan.py --settings flow/tile/settings.tcl \
 	--tech-lef $(TECH_LEF) $(foreach lef,$(CELL_LEFS) $(TILE_RAM_LEFS),--lef $(lef))
 
-.PHONY: check-floorplan-tile check-floorplan-tile-eco test-floorplan-tile
+.PHONY: check-floorplan-tile check-floorplan-tile-eco check-floorplan-tile-metal test-floorplan-tile
 
 check-floorplan-tile:
 	$(TILE_FLOORPLAN_CHECK) --interface doc/interface.rst --def $(TILE_BUILD)/6_final/bru_tile.def \
@@ -133,6 +133,12 @@ check-floorplan-tile:
 check-floorplan-tile-eco:
 	$(TILE_FLOORPLAN_CHECK) --interface doc/interface.rst --def $(ECO_TILE_BUILD)/6_final/bru_tile.def \
 	  --engine-lef $(ECO_ENGINE_VIEW_DIR)/bru_engine.lef --spares final
+
+# The metal-only change, with the spare cells that it uses named; the rest
+# must still be tied and open
+check-floorplan-tile-metal:
+	$(TILE_FLOORPLAN_CHECK) --interface $(METAL_SRC)/doc/interface.rst --def $(METAL_TILE_BUILD)/6_final/bru_tile.def \
+	  --engine-lef $(ECO_ENGINE_VIEW_DIR)/bru_engine.lef --spares final --used-spares $(METAL_TILE_BUILD)/1_fix/used_spares.txt
 
 # The check on a small good tile, which must pass, and on bad copies of it,
 # each of which must fail with its own line: CASE:PATTERN, a dot for a space
@@ -228,6 +234,35 @@ flat-timing-eco-shift: flat-timing-eco-inputs $(RAM_LIBS)
 	@mkdir -p $(FLAT_ECO_BUILD)
 	$(call flat_extracted_eco,shift,$(TILE_SHIFT_SDC))
 
+# The same on the tile after the metal-only change, with the ECO'd engine
+FLAT_METAL_BUILD := $(CHECKS_BUILD)/flat_metal
+FLAT_METAL_TILE_OUT := $(BUILD)/signoff/bru_tile_metal_eco
+FLAT_METAL_INPUTS := $(FLAT_ECO_ENGINE_OUT)/layout/final.v $(FLAT_METAL_TILE_OUT)/layout/final.v \
+	$(foreach corner,SS FF,$(FLAT_ECO_ENGINE_OUT)/parasitics/$(corner).spef $(FLAT_METAL_TILE_OUT)/parasitics/$(corner).spef)
+flat_extracted_metal = \
+	FLAT_PARASITICS=extracted FLAT_CLOCKS=propagated \
+	FLAT_ENGINE_NETLIST=$(FLAT_ECO_ENGINE_OUT)/layout/final.v FLAT_TILE_NETLIST=$(FLAT_METAL_TILE_OUT)/layout/final.v \
+	FLAT_ENGINE_SPEF_SS=$(FLAT_ECO_ENGINE_OUT)/parasitics/SS.spef FLAT_ENGINE_SPEF_FF=$(FLAT_ECO_ENGINE_OUT)/parasitics/FF.spef \
+	FLAT_TILE_SPEF_SS=$(FLAT_METAL_TILE_OUT)/parasitics/SS.spef FLAT_TILE_SPEF_FF=$(FLAT_METAL_TILE_OUT)/parasitics/FF.spef \
+	$(call flat_timing,$(1),$(2),$(FLAT_METAL_BUILD))
+
+.PHONY: flat-timing-metal flat-timing-metal-inputs flat-timing-metal-func flat-timing-metal-shift
+
+flat-timing-metal: flat-timing-metal-func flat-timing-metal-shift
+
+flat-timing-metal-inputs:
+	@for path in $(FLAT_METAL_INPUTS); do \
+	  if [ ! -f $$path ]; then echo "flat-timing-metal: FAIL no $$path; run the engine ECO's and the metal change's sign-off in full first"; exit 1; fi; \
+	done
+
+flat-timing-metal-func: flat-timing-metal-inputs $(RAM_LIBS)
+	@mkdir -p $(FLAT_METAL_BUILD)
+	$(call flat_extracted_metal,func,$(TILE_SDC))
+
+flat-timing-metal-shift: flat-timing-metal-inputs $(RAM_LIBS)
+	@mkdir -p $(FLAT_METAL_BUILD)
+	$(call flat_extracted_metal,shift,$(TILE_SHIFT_SDC))
+
 # Shift timing of every scan link with scan enable free, on sign-off's final
 # netlists and extracted parasitics, at each level and flat (design review,
 # finding 14): $(call scan_links,LEVEL,SDC,ENGINE_OUT,TILE_OUT,ENGINE_VIEWS,OUT_DIR[,TEST])
@@ -276,6 +311,22 @@ scan-links-eco-tile: $(RAM_LIBS)
 scan-links-eco-flat: $(RAM_LIBS)
 	@mkdir -p $(SCAN_LINKS_ECO_BUILD)
 	$(call scan_links,flat,$(TILE_SHIFT_SDC),$(FLAT_ECO_ENGINE_OUT),$(FLAT_ECO_TILE_OUT),$(ECO_ENGINE_BUILD)/views,$(SCAN_LINKS_ECO_BUILD))
+
+# The same after the metal-only change, at the tile and flat; the engine is
+# the ECO'd one, whose own links scan-links-eco times
+SCAN_LINKS_METAL_BUILD := $(CHECKS_BUILD)/scan_links_metal
+
+.PHONY: scan-links-metal scan-links-metal-tile scan-links-metal-flat
+
+scan-links-metal: scan-links-metal-tile scan-links-metal-flat
+
+scan-links-metal-tile: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_METAL_BUILD)
+	$(call scan_links,tile,$(TILE_SHIFT_SDC),$(FLAT_ECO_ENGINE_OUT),$(FLAT_METAL_TILE_OUT),$(ECO_ENGINE_BUILD)/views,$(SCAN_LINKS_METAL_BUILD))
+
+scan-links-metal-flat: $(RAM_LIBS)
+	@mkdir -p $(SCAN_LINKS_METAL_BUILD)
+	$(call scan_links,flat,$(TILE_SHIFT_SDC),$(FLAT_ECO_ENGINE_OUT),$(FLAT_METAL_TILE_OUT),$(ECO_ENGINE_BUILD)/views,$(SCAN_LINKS_METAL_BUILD))
 
 # The check on two bad inputs at the engine, each of which must fail: clock
 # gates that pass no edge, and 100 ps more hold uncertainty
