@@ -420,7 +420,11 @@ test-scan: $(CELL_MODELS)
 	  || { echo "test-scan: FAIL the good netlist did not shift"; exit 1; }
 	@if $(call scan_case,se_tied_low_engine); then echo "test-scan: FAIL the chain with a flop out of shift passed"; exit 1; fi
 	@grep "ERROR: chain 0" $(SCAN_CASES)/se_tied_low_engine.log
-	@echo "test-scan: PASS the good netlist shifts and the broken chain fails"
+	@if python3 scripts/scan_chains.py --netlist tests/cases/scan/plain_flop_engine.v --top bru_engine --chains 4 \
+	  --table $(SCAN_CASES)/plain_flop_engine.hex > $(SCAN_CASES)/plain_flop_engine.trace.log; then \
+	  echo "test-scan: FAIL the netlist with a plain flop that is no spare passed"; exit 1; fi
+	@grep "FAIL 1 plain flops that are no spare cells" $(SCAN_CASES)/plain_flop_engine.trace.log
+	@echo "test-scan: PASS the good netlist shifts, the broken chain fails and a plain flop outside the spares fails"
 
 # Mission constraints with a setup margin that no path meets, on the placed levels
 test-flat-timing: $(FLAT_PLACED_INPUTS)

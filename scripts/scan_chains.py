@@ -9,6 +9,8 @@ import sys
 import netlist
 
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$")
+PLAIN_FLOP = re.compile(r"^DFF\w*_ASAP7_75t_(R|L|SL)$")
+SPARE = re.compile(r"^spare_g\d+_\w+$")
 REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTING = ("INV", "CKINV")
 MOST_REPEATERS = 64
@@ -29,7 +31,10 @@ class Block:
         self.repeater_output = {}
         self.block_pins = {}
         self.flops = []
+        self.plain_flops = []
         for instance in module.instances:
+            if PLAIN_FLOP.match(instance.master):
+                self.plain_flops.append(instance.name)
             if SCAN_FLOP.match(instance.master):
                 self.flops.append(instance.name)
                 self.loads[instance.pins.get("SI")].append(("flop", instance.name, None))
@@ -111,6 +116,12 @@ class Block:
                 if net is None:
                     raise ChainError(f"{self.module.name} chain {chain}: {name} has no scan_out[{index}] net")
 
+    def all_plain_flops(self):
+        found = list(self.plain_flops)
+        for name, (master, _) in self.block_pins.items():
+            found.extend(f"{name}/{flop}" for flop in self.blocks[master].all_plain_flops())
+        return found
+
     def all_flops(self):
         found = list(self.flops)
         for name, (master, _) in self.block_pins.items():
@@ -171,6 +182,16 @@ def main():
         print(f"scan_chains: {len(stitched)} of {len(every)} scan flops on the chains")
         if left:
             print(f"scan_chains: FAIL {len(left)} scan flops on no chain, such as {', '.join(left[:3])}")
+            failures += 1
+
+        # Plain flops stay off the chains only as spare cells
+        plain = sorted(top.all_plain_flops())
+        spares = [name for name in plain if SPARE.match(name.rsplit("/", 1)[-1])]
+        others = [name for name in plain if name not in spares]
+        print(f"scan_chains: {len(spares)} plain flops off the chains as spare cells"
+              + (f": {', '.join(spares)}" if spares else ""))
+        if others:
+            print(f"scan_chains: FAIL {len(others)} plain flops that are no spare cells, such as {', '.join(others[:3])}")
             failures += 1
     except (OSError, netlist.NetlistError, ChainError) as error:
         print(f"scan_chains: FAIL {error}")
