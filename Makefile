@@ -355,8 +355,9 @@ signoff-checks: checks check-floorplan-engine check-spares-engine check-spares-e
 	check-ram-power-engine check-ram-power-tile \
 	flat-timing scan-links flat-timing-eco scan-links-eco flat-timing-metal scan-links-metal
 
-# Hand-off folders in build/handoff: each level before and after the ECO, and
-# the flat checks of both, each folder with its files' checksums in SHA256SUMS
+# Hand-off folders in build/handoff: each level before and after the ECO, the
+# tile after the metal-only change, and the flat checks of each, every folder
+# with its files' checksums in SHA256SUMS
 HANDOFF := $(BUILD)/handoff
 HANDOFF_NOTES := $(BUILD)/handoff_notes
 
@@ -416,11 +417,24 @@ scan_link_reports = $(foreach level,engine tile flat,\
 	$(addprefix $(1)/,scan_links_$(level).log scan_links_$(level).rpt worst_setup_$(level).rpt worst_hold_$(level).rpt))
 FLAT_HANDOFF := $(call flat_reports,$(FLAT_BUILD)) $(call scan_link_reports,$(SCAN_LINKS_BUILD))
 FLAT_ECO_HANDOFF := $(call flat_reports,$(FLAT_ECO_BUILD)) $(call scan_link_reports,$(SCAN_LINKS_ECO_BUILD))
+FLAT_METAL_HANDOFF := $(call flat_reports,$(FLAT_METAL_BUILD)) $(foreach level,tile flat,\
+	$(addprefix $(SCAN_LINKS_METAL_BUILD)/,scan_links_$(level).log scan_links_$(level).rpt worst_setup_$(level).rpt worst_hold_$(level).rpt))
 
 # Check reports come from their own targets alone, so a missing one stops the
 # hand-off
-$(FLAT_HANDOFF) $(FLAT_ECO_HANDOFF):
-	@echo "handoff: FAIL no $@; run make flat-timing scan-links flat-timing-eco scan-links-eco first"; exit 1
+$(FLAT_HANDOFF) $(FLAT_ECO_HANDOFF) $(FLAT_METAL_HANDOFF):
+	@echo "handoff: FAIL no $@; run make flat-timing scan-links flat-timing-eco scan-links-eco flat-timing-metal scan-links-metal first"; exit 1
+
+# Tile after the metal-only change, with the patched interface, the change's
+# plan and DRC windows, and its own flat reports
+METAL_HANDOFF := $(addprefix $(METAL_TILE_BUILD)/6_final/bru_tile.,odb def gds v spef) $(METAL_TILE_VIEWS) \
+	$(TILE_SDC) $(TILE_SHIFT_SDC) signoff/bru_tile_metal_eco.toml signoff/bru_tile.limits.toml \
+	$(METAL_SRC)/doc/interface.rst $(METAL_TILE_BUILD)/1_fix/fix.json $(METAL_TILE_BUILD)/1_fix/used_spares.txt \
+	$(METAL_BUILD)/drc_windows.json \
+	$(addprefix $(HANDOFF_NOTES)/bru_tile_metal_eco/,signoff_report.json signoff_summary.txt)
+
+$(METAL_BUILD)/drc_windows.json:
+	@echo "handoff: FAIL no $@; run make check-drc-windows-metal first"; exit 1
 
 handoff: $(ENGINE_HANDOFF) $(TILE_HANDOFF)
 	$(call handoff_folder,$(HANDOFF)/bru_engine,$(ENGINE_HANDOFF))
@@ -428,7 +442,7 @@ handoff: $(ENGINE_HANDOFF) $(TILE_HANDOFF)
 	$(call handoff_folder,$(HANDOFF)/bru_tile,$(TILE_HANDOFF))
 	$(call handoff_sums,$(HANDOFF)/bru_tile)
 
-handoff-eco: $(ECO_ENGINE_HANDOFF) $(ECO_TILE_HANDOFF) $(FLAT_HANDOFF) $(FLAT_ECO_HANDOFF)
+handoff-eco: $(ECO_ENGINE_HANDOFF) $(ECO_TILE_HANDOFF) $(FLAT_HANDOFF) $(FLAT_ECO_HANDOFF) $(METAL_HANDOFF) $(FLAT_METAL_HANDOFF)
 	$(call handoff_folder,$(HANDOFF)/bru_engine_eco,$(ECO_ENGINE_HANDOFF))
 	$(call handoff_sums,$(HANDOFF)/bru_engine_eco)
 	$(call handoff_folder,$(HANDOFF)/bru_tile_eco,$(ECO_TILE_HANDOFF))
@@ -436,3 +450,5 @@ handoff-eco: $(ECO_ENGINE_HANDOFF) $(ECO_TILE_HANDOFF) $(FLAT_HANDOFF) $(FLAT_EC
 	$(call handoff_folder,$(HANDOFF)/flat,$(FLAT_HANDOFF))
 	$(foreach file,$(FLAT_ECO_HANDOFF),cp $(file) $(HANDOFF)/flat/eco_$(notdir $(file)) &&) true
 	$(call handoff_sums,$(HANDOFF)/flat)
+	$(call handoff_folder,$(HANDOFF)/bru_tile_metal_eco,$(METAL_HANDOFF) $(FLAT_METAL_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/bru_tile_metal_eco)

@@ -174,3 +174,75 @@ Second review
        are idle.
      - tile bench: both resets and each alone, swept over every cycle of a
        register transfer
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for spare cells and a metal-only change was reviewed from the
+requirements, the plan and release 1.0. Its findings are numbered on from the
+second review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 18
+     - The frozen comparison's ``layers`` named the fix's own layers, but
+       what it names is held unchanged. The check would fail on the fix's
+       new wires and leave every other layer unjudged, so a touched net
+       rerouted onto M5 would pass.
+     - high
+     - ``layers`` names every layer and cut that the fix leaves alone (V3 and
+       up); the fix's layers (M1 to M3) are stated in the specification and
+       the run record.
+     - sign-off frozen check of ``bru_tile_metal_eco``
+   * - 19
+     - Spare flops fixed before placement pass the scan swap at the end of
+       the floorplan stage, become scan flops, and are stitched into a chain
+       behind the stitch's buffer and hold repair, so something touches a
+       spare after all.
+     - high
+     - Spares are inserted after the first global placement, after the
+       swap; the stitch skips ``spare_*``; spare flops stay plain and off the
+       chains and are listed by name in the scan chain check.
+     - scan shift simulation and scan-link timing of both levels; the spare
+       check of both floorplan checks (masters, places, ties, open outputs,
+       flops off the chains and on the tree); ``make test-scan`` on a plain
+       flop that is no spare
+   * - 20
+     - The ECO's make include applies every patch in ``eco/`` to a copy with
+       only the engine's sources, so a tile patch there fails and stops
+       ``make signoff`` at the engine ECO.
+     - high
+     - The tile's patches stand in ``eco/metal/`` and are applied after the
+       engine's, to a copy of their own with the tile's RTL, documents and
+       bench (``make eco-src-metal``).
+     - ``make signoff`` from a clean checkout
+   * - 21
+     - DRC runs on a fifth of the windows with a fixed default seed, so a fix
+       whose wires cross four windows escapes every draw with a probability
+       of about 41%, and the metal change could pass with its new metal never
+       checked.
+     - high
+     - Seeded DRC runs of the changed layout until every window that the new
+       wires cross has been in a passing run, or the undrawn windows are
+       listed.
+     - ``make drc-draws-metal`` and ``make check-drc-windows-metal``; the
+       windows and seeds in the release record
+   * - 22
+     - The kit has no 2:1 mux; 8 engine groups of about 13 cells are 0.55% of
+       its cells, not 1%; 20 spine groups leave cells about 35 um from a
+       group; spare flops on ``clk`` alone force a new crossing for a fix in
+       the register port; the hand-off's flat reports would be those of the
+       unchanged tile.
+     - low
+     - AO22 and AOI22 in place of a mux; group counts from the row geometry;
+       a ``clk_reg`` spare flop in the register strip; flat timing and scan
+       links of the changed tile in the own checks and its hand-off folder.
+     - floorplan checks of both levels (group distance); ``make
+       flat-timing-metal`` and ``make scan-links-metal``

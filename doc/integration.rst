@@ -140,6 +140,23 @@ File                                            Contents                        
 ``SHA256SUMS``                                  checksums of the folder's files              ``handoff-eco``
 =============================================== ============================================ =============================
 
+``make handoff-eco`` also writes ``build/handoff/bru_tile_metal_eco``, the
+tile after the metal-only change. It holds the files of a tile folder, with
+``bru_tile_metal_eco.toml`` as its configuration, and also:
+
+=============================================== ============================================ =============================
+File                                            Contents                                     Written by
+=============================================== ============================================ =============================
+``interface.rst``                               the interface of the changed tile, with      ``eco-src-metal``
+                                                status bit 3
+``fix.json``, ``used_spares.txt``               the spare cells that the change uses and     ``eco-fix-metal``
+                                                every connection that it makes
+``drc_windows.json``                            the DRC windows that the new wires cross,    ``check-drc-windows-metal``
+                                                each with the passing runs that held it
+``flat_*``, ``setup_ss_*``, ``hold_ff_*``,      the flat timing and scan links of the        ``flat-timing-metal``,
+``scan_links_*``, ``worst_*``                   changed tile with the ECO'd engines          ``scan-links-metal``
+=============================================== ============================================ =============================
+
 Engine ports
 ~~~~~~~~~~~~
 
@@ -192,3 +209,44 @@ every window. The RAMs are black boxes in DRC and LVS. The kit has no LVS
 deck, so LVS traces the metal to the cells' pins and extracts no device, and
 at the tile each engine is traced only to its pins. The complete list is in
 *Verification*, "What sign-off leaves out".
+
+Spare cells
+-----------
+
+Both levels hold groups of spare cells for changes after tape-out, made in
+metal alone. The specification's section "Spare cells" gives a group's cells,
+and the floorplan checks print every group's count and the worst distance
+from a cell to its group. The engine has 15 groups in the channels between
+and beside its RAMs and in the band south of them. The tile has 55: in the
+spine between the RAM rows, in the key RAM channels, among the accumulator
+RAMs, in the register strip (one group, with a flop on ``clk_reg``), and in
+the two channels between the engines out to the west and east edges. Each
+group stands in one or two rows, named ``spare_<group>_<cell>``, with its
+inputs on the net ``spare_<group>_low`` and its outputs open. You find a
+group's cells in the final DEF by that name, and the nearest group to a cell
+with the floorplan checks' distance report.
+
+Making a metal-only change
+--------------------------
+
+A change after tape-out keeps every cell and fill cell where it is, as the
+specification's section "Metal-only changes" sets out. The tile's status
+change in ``eco/metal/`` is the pattern to follow:
+
+1. Write the RTL, interface and bench changes as patches in ``eco/metal/``,
+   which ``make eco-src-metal`` applies to a copy after the engine ECO's, and
+   synthesize the copy (``make eco-synth-metal``).
+2. Find the spare cells and the existing nets that make up the new logic
+   (``eco/metal/find_fix.py``, ``make eco-fix-metal``). It compares the
+   changed register's next state in both netlists on random vectors, so a
+   different change needs its own gate pattern there.
+3. Rewire the spares on a copy of the final database, route only the changed
+   nets on M2 and M3 with every other net's wires held, and splice the routes
+   back (``make eco-metal``). The splice fails on any router marker on a
+   changed net other than a branch touching the net that it joins.
+4. Judge it with ``make signoff-eco-metal``: the frozen comparison holds the
+   base layers and every layer from V3 up, and equivalence compares the final
+   netlist with the patched synthesis. Then run seeded DRC runs with ``make
+   drc-draws-metal SEEDS="..."`` until ``make check-drc-windows-metal``
+   finds every window that the new wires cross in a passing run.
+

@@ -498,3 +498,97 @@ channels of at most 12 um, in whole bump pitches. A later RTL change needs a
 reason from a report, a review or a failing test. The multiplier's change
 after closure (a product of exactly ``q`` leaves as 0) is applied as an ECO
 on the closed engine, with the RTL change as a patch in ``eco/``.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a fix after tape-out can be
+made in the metal layers alone. The spares are not in the RTL and take no part
+in the function, so the cells at synthesis do not change and the cell counts
+of this document, the README and the run records give them apart from the
+function's cells.
+
+Each group holds the gates that a small fix needs. The kit has no 2:1 mux, so
+an AO22 with one of the inverters stands in for one.
+
+======== ============================ ======= =====================================
+cell     master                       number  note
+======== ============================ ======= =====================================
+nand2_0  NAND2x1_ASAP7_75t_R          2       and ``nand2_1``
+nor2_0   NOR2x1_ASAP7_75t_R           2       and ``nor2_1``
+inv_0    INVx1_ASAP7_75t_R            2       and ``inv_1``
+aoi22    AOI22x1_ASAP7_75t_R          1
+ao22     AO22x1_ASAP7_75t_R           1
+xor2     XOR2x1_ASAP7_75t_R           1
+buf      BUFx2_ASAP7_75t_R            1
+dff      DFFHQNx1_ASAP7_75t_R         1       clocked by ``clk``
+dff_reg  DFFHQNx1_ASAP7_75t_R         1       tile groups in the register strip alone, clocked by ``clk_reg``
+tie      TIELOx1_ASAP7_75t_R          1       drives net ``spare_<group>_low``
+======== ============================ ======= =====================================
+
+Instances are named ``spare_<group>_<cell>`` at the level's top, with groups
+``g00``, ``g01`` and so on from south to north and west to east. Every input
+of a group, the flops' D pins included, is tied low by the group's own tie
+cell, and every output is left open. The ``clk_reg`` flop lets a fix in the
+register port stay within its own clock, with no new crossing.
+
+Every standard cell lies within about 25 um of a group. The flow samples the
+rows every 1.08 um across and 2 um along, places a group at the sample that
+reaches the most samples not yet within 24 um of a group, repeats until every
+sample is reached, and then drops any group whose samples the others all
+reach. The count therefore follows from each level's rows:
+
+======= ========================================================= ====== ===== ==========
+level   rows                                                      groups cells worst
+======= ========================================================= ====== ===== ==========
+engine  channels between and beside the RAMs, band south of them  15     180   23.9 um
+tile    spine band, key RAM channels, accumulator row, register   55     661   23.7 um
+        strip, and both engine channels out to the die edges
+======= ========================================================= ====== ===== ==========
+
+The worst distance is from a cell's centre to the nearest group, measured on
+the final layouts by the floorplan checks. The tile needs more groups than
+its spine alone would, because the channels between its engines hold the
+ciphertext and result ports' buffers out to the west and east edges, about
+120 um each side. The spares are 0.9% of the engine's cells and 2.4% of the
+tile's.
+
+The groups are inserted after the first global placement, so after the scan
+swap of the floorplan stage, and are locked in place. The scan stitch skips
+them, so the spare flops stay plain flops off the chains, and the scan chain
+check lists them by name as spares. Spare gates and tie cells are dont-touch,
+so that no repair, hold fixing or buffering sizes or moves them. Spare flops
+are left free, because the tree builder refuses a dont-touch sink, and it
+puts their clock pins on the built tree, so that a fix needs no change to the
+tree. The floorplan checks of both levels hold every spare to its inserted
+master, its place, its tie and its open outputs, and each flop to its tree.
+
+Metal-only changes
+------------------
+
+A change after tape-out keeps every base layer: no cell is added, removed,
+moved or resized, fill included, and the pins, outline and clock tree stay
+as they are. It may rewire spare cells already in the layout and the pins
+that they join, with new wires and vias. Every net that the change does not
+touch keeps its wires. A net that loses a pin is routed again, and a net that
+gains one keeps its wires and gets a branch.
+
+The change of release 1.1 is to the ECO'd tile. The status register gains
+bit 3, ``error``, the OR of the error register's two sticky bits, as set out
+in the patched interface (``eco/metal/status_error.patch``). It takes three
+spares of the group nearest ``u_reg_bridge.core_rdata[3]``: a NAND2 of the
+two bits' inverted outputs gives ``error``, a NOR2 of two existing nets that
+are both 0 exactly when a read of address ``0x0001`` is taken gives the
+select, and an AO22 adds their product to the register's old D. The changed
+path stays within ``clk``, and the crossing of the held read data to
+``clk_reg`` is unchanged.
+
+The fix uses M1 for pin access, V1, M2, V2 and M3. V3, M4 and every layer and
+cut above stay as they are. The change is judged by the sign-off
+configuration ``bru_tile_metal_eco``, whose frozen comparison holds ports,
+base layers, pins, pin order, outline, clock tree and the unchanged layers to
+the ECO'd tile's final DEF, and whose equivalence compares the final netlist
+with the patched RTL's synthesis. Sign-off checks a fifth of the DRC windows
+in each run, so seeded DRC runs are made until every window that the new
+wires cross has been in a passing run (``make drc-draws-metal``, then
+``make check-drc-windows-metal``).

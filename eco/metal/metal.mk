@@ -149,3 +149,22 @@ check-drc-windows-metal:
 	python3 eco/metal/drc_windows.py --start $(METAL_START)/bru_tile.def --final $(METAL_TILE_BUILD)/6_final/bru_tile.def \
 	  --plan $(METAL_TILE_BUILD)/1_fix/fix.json --out $(METAL_BUILD)/drc_windows.json \
 	  --draws $(BUILD)/signoff/bru_tile_metal_eco $(METAL_DRC_DRAWS)
+
+# Timing views and abstract of the changed tile, one session a corner
+METAL_TILE_VIEWS := $(METAL_TILE_BUILD)/views/bru_tile.lef \
+	$(foreach corner,$(VIEW_CORNERS),$(METAL_TILE_BUILD)/views/bru_tile_$(word 1,$(subst :, ,$(corner))).lib)
+
+$(METAL_BUILD)/stamps/views: FORCE $(METAL_TILE_BUILD)/6_final/bru_tile.odb $(TILE_FLOW_SDC) flow/tile/views.tcl \
+		flow/tile/settings.tcl $(ECO_ENGINE_VIEWS)
+	$(call content_stamp,$(METAL_TILE_BUILD)/6_final/bru_tile.def $(METAL_TILE_BUILD)/6_final/bru_tile.spef $(filter-out %.odb,$^),$(PNR_VERSION))
+
+$(METAL_TILE_VIEWS) &: $(METAL_BUILD)/stamps/views
+	@mkdir -p $(@D)
+	sed -e '/^set_driving_cell/{:a;/\\$$/{N;ba};d}' $(TILE_FLOW_SDC) > $(@D)/bru_tile_views.sdc
+	$(foreach corner,$(VIEW_CORNERS),\
+	  TILE_BUILD=$(METAL_TILE_BUILD) ENGINE_VIEW_DIR=$(ECO_ENGINE_VIEW_DIR) \
+	  VIEW_CORNER=$(word 1,$(subst :, ,$(corner))) VIEW_CELL_LIBS="$(call cell_libs,$(word 2,$(subst :, ,$(corner))))" \
+	  $(call place_and_route,flow/tile/views.tcl,$(@D)/views_$(word 1,$(subst :, ,$(corner))).log);)
+	@grep -h "^views\.tcl:" $(@D)/views_*.log
+
+eco-views-metal: $(METAL_TILE_VIEWS)
