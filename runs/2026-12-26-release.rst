@@ -104,7 +104,7 @@ file                                SHA-256
 ``bru_tile_eco/bru_tile.gds``       ``79aeed13ad785adc8f7a2ee0eebe3d7b61497c840a07f1c37cf2e921e99f4151``
 =================================== ==================================================================
 
-The two tile DEFs are the same file. The layout pictures in ``doc/images``
+The two tile DEFs are the same file. A later clean-checkout run of ``c75584e`` gave the same verdicts, figures, DEF checksums and tile GDS checksums, but other checksums for both engine GDS files, because the engine's stream wrote the date and time into the library header while the tile's merge wrote none. From release 1.1 every GDS is written without time stamps (``scripts/merge_gds.py``), so its checksums repeat; the two engine GDS checksums above cannot be reproduced. The layout pictures in ``doc/images``
 were drawn from this build by ``make picture-tile picture-engine``.
 
 What was not run
