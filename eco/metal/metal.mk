@@ -13,7 +13,7 @@ METAL_COPIED_FILES := $(sort $(wildcard $(addsuffix /*,$(METAL_COPIED_FOLDERS)))
 	$(filter-out $(METAL_COPIED_FOLDERS),$(METAL_COPIED))
 METAL_TILE_RTL := $(addprefix $(METAL_SRC)/,$(TILE_RTL))
 
-.PHONY: eco-src-metal eco-synth-metal
+.PHONY: eco-src-metal eco-synth-metal function-metal
 
 # Patched copy: the engine ECO's copy first, then the tile's files and patches
 $(METAL_BUILD)/stamps/src: FORCE $(ECO_SRC)/patched $(METAL_COPIED_FILES) $(METAL_PATCHES) | $(BUILD)
@@ -28,6 +28,10 @@ $(METAL_SRC)/patched: $(METAL_BUILD)/stamps/src
 	@touch $@
 
 eco-src-metal: $(METAL_SRC)/patched
+
+# Sign-off's checks of the patched RTL and bench alone, which need no layout
+function-metal: $(METAL_SRC)/patched
+	signoff run signoff/bru_tile_metal_eco.toml --only lock,design,bench --out $(BUILD)/signoff/bru_tile_metal_eco.function
 
 # Synthesis of the patched tile, by the tile's own script, with the ECO'd
 # engine's slow view for each engine; the layout is not built from it, but the
