@@ -32,6 +32,22 @@ prints that the rule is not checked. ``make test-power-engine`` applies
 ``tests/power/bank_read_stuck.patch`` to a copy of the RTL and sees every
 run fail.
 
+The metal-only change of release 1.1 is verified on the patched copy
+(``make eco-src-metal``). Its bench patch checks the status register's
+``error`` bit after reset, after a key overrun, after each refused
+configuration write, after each write-1-to-clear and with both error bits
+set, in the runs ``test=errors``, ``test=regs`` and ``test=resets``.
+``make function-metal`` runs sign-off's design and bench checks on the copy
+in CI, and the configuration ``bru_tile_metal_eco`` runs every check on the
+changed layout. The new bench checks fail on the released RTL, where the bit
+reads 0 (12 failing checks in three runs), and on three hand-made mutants of
+the patched line (the bit stuck at 1, an AND for the OR, and
+``key_overrun`` alone), each in scratch copies that are not kept.
+``eco/metal/find_fix.py`` chooses the spare cells and nets by simulating
+both netlists on 4,096 random vectors, biased to the low addresses; the
+choice is proved only by sign-off's equivalence of the final netlist with
+the patched synthesis.
+
 Mutants that no test catches
 ----------------------------
 
@@ -127,6 +143,18 @@ Known weaknesses
 * The benches do not check ``scan_out``. Scan shift through every chain is
   checked by ``make check-scan-engine`` and ``make check-scan-tile`` on the
   stitched netlists.
+* The spare cells' inputs are tied and their outputs open, so no bench
+  exercises them; the floorplan checks hold their masters, places, ties and
+  clocks. A spare flop's clock pin is on the tree, so it toggles and draws
+  clock power in every cycle.
+* ``eco/metal/drc_windows.py`` finds the windows of each DRC run from the
+  cells clipped into each window's GDS; a window without cells (over a RAM)
+  cannot be placed and is reported, not counted.
+* While the changed nets are routed, every other net's wires stand as
+  special wiring without pins, so the router reports about 257,000 markers
+  between held wires. The splice judges only markers on changed nets and
+  fails on any but a branch touching the net that it joins; the layout's
+  DRC is sign-off's.
 * The scan shift simulation runs without delays. The timing of every scan
   link on the extracted layout is checked by ``make scan-links`` (engine,
   tile and flat, at SS and FF, with ``scan_en`` free), and its slack is
