@@ -1,57 +1,73 @@
 name,figure,value
-bru_engine,cell_area_um2,3211.39
+bru_engine,cell_area_um2,3201.26
 bru_engine,core_area_um2,12305.2
 bru_engine,die_area_um2,12546.2
 bru_engine,excepted_endpoints,0
 bru_engine,exceptions,2
-bru_engine,hold_slack_ns,0.010233
+bru_engine,hold_slack_ns,0.009201
 bru_engine,period_ns,0.909
-bru_engine,power_mw,18.853
-bru_engine,setup_slack_ns,0.030718
+bru_engine,power_mw,18.8785
+bru_engine,setup_slack_ns,0.024714
 bru_engine,synth_cells,18725
 bru_engine,timed_endpoints,14158
-bru_engine,wire_length_um,152566
-bru_engine_eco,cell_area_um2,3240.03
+bru_engine,wire_length_um,151907
+bru_engine_eco,cell_area_um2,3230.04
 bru_engine_eco,core_area_um2,12305.2
 bru_engine_eco,die_area_um2,12546.2
 bru_engine_eco,excepted_endpoints,0
 bru_engine_eco,exceptions,2
-bru_engine_eco,hold_slack_ns,0.011261
+bru_engine_eco,hold_slack_ns,0.0092
 bru_engine_eco,period_ns,0.909
-bru_engine_eco,power_mw,19.0379
-bru_engine_eco,setup_slack_ns,0.030819
+bru_engine_eco,power_mw,19.0516
+bru_engine_eco,setup_slack_ns,0.030652
 bru_engine_eco,synth_cells,18487
 bru_engine_eco,timed_endpoints,14158
-bru_engine_eco,wire_length_um,155759
+bru_engine_eco,wire_length_um,154583
 bru_tile,bench_step_cycles,7169
 bru_tile,bench_steps_from_ns,36657
 bru_tile,bench_steps_to_ns,81350
-bru_tile,cell_area_um2,4380.09
+bru_tile,cell_area_um2,4471.6
 bru_tile,core_area_um2,101084
 bru_tile,die_area_um2,101250
 bru_tile,excepted_endpoints,388
 bru_tile,exceptions,16
-bru_tile,hold_slack_ns,0.005213
+bru_tile,hold_slack_ns,0.007456
 bru_tile,max_delays_ns,0.909
 bru_tile,period_ns,0.909
-bru_tile,power_mw,102.356
-bru_tile,setup_slack_ns,0.03105
-bru_tile,synth_cells,22285
+bru_tile,power_mw,102.546
+bru_tile,setup_slack_ns,0.02767
+bru_tile,synth_cells,22168
 bru_tile,timed_endpoints,28976
-bru_tile,wire_length_um,399402
+bru_tile,wire_length_um,388718
 bru_tile_eco,bench_step_cycles,7169
 bru_tile_eco,bench_steps_from_ns,36657
 bru_tile_eco,bench_steps_to_ns,81350
-bru_tile_eco,cell_area_um2,4380.09
+bru_tile_eco,cell_area_um2,4471.6
 bru_tile_eco,core_area_um2,101084
 bru_tile_eco,die_area_um2,101250
 bru_tile_eco,excepted_endpoints,388
 bru_tile_eco,exceptions,16
-bru_tile_eco,hold_slack_ns,0.005213
+bru_tile_eco,hold_slack_ns,0.007456
 bru_tile_eco,max_delays_ns,0.909
 bru_tile_eco,period_ns,0.909
-bru_tile_eco,power_mw,103.096
-bru_tile_eco,setup_slack_ns,0.03105
-bru_tile_eco,synth_cells,22285
+bru_tile_eco,power_mw,103.239
+bru_tile_eco,setup_slack_ns,0.02767
+bru_tile_eco,synth_cells,22168
 bru_tile_eco,timed_endpoints,28976
-bru_tile_eco,wire_length_um,399402
+bru_tile_eco,wire_length_um,388718
+bru_tile_metal_eco,bench_step_cycles,7169
+bru_tile_metal_eco,bench_steps_from_ns,36657
+bru_tile_metal_eco,bench_steps_to_ns,81350
+bru_tile_metal_eco,cell_area_um2,4471.6
+bru_tile_metal_eco,core_area_um2,101084
+bru_tile_metal_eco,die_area_um2,101250
+bru_tile_metal_eco,excepted_endpoints,388
+bru_tile_metal_eco,exceptions,16
+bru_tile_metal_eco,hold_slack_ns,0.007456
+bru_tile_metal_eco,max_delays_ns,0.909
+bru_tile_metal_eco,period_ns,0.909
+bru_tile_metal_eco,power_mw,103.239
+bru_tile_metal_eco,setup_slack_ns,0.028138
+bru_tile_metal_eco,synth_cells,22322
+bru_tile_metal_eco,timed_endpoints,28976
+bru_tile_metal_eco,wire_length_um,388803
