@@ -147,9 +147,12 @@ Known weaknesses
   exercises them; the floorplan checks hold their masters, places, ties and
   clocks. A spare flop's clock pin is on the tree, so it toggles and draws
   clock power in every cycle.
-* ``eco/metal/drc_windows.py`` finds the windows of each DRC run from the
-  cells clipped into each window's GDS; a window without cells (over a RAM)
-  cannot be placed and is reported, not counted.
+* ``eco/metal/drc_windows.py`` finds the window of each of a DRC run's
+  window GDS files as the grid cell that holds the most centres of its small
+  device shapes. A window that holds under 1,000 of them, or not five times
+  as many in one cell as in any other (over a RAM, where only the edges of
+  neighbouring cells reach), cannot be placed and is reported, not counted:
+  40 of the 207 windows of the metal change's draw.
 * While the changed nets are routed, every other net's wires stand as
   special wiring without pins, so the router reports about 257,000 markers
   between held wires. The splice judges only markers on changed nets and

@@ -9,6 +9,7 @@ import re
 import sys
 
 WINDOW_UM = 10.0
+PLACING_SHAPES = 1000
 
 
 def log(message):
@@ -60,7 +61,9 @@ def grid(die, units):
 
 
 def drawn_windows(folder, columns, rows, window_width, window_height):
-    """Windows of one sign-off DRC draw, from the centre of each window's clipped cells."""
+    """Windows of one sign-off DRC draw. A window's GDS holds every shape
+    that touches the window and its margin, so the window is the grid cell
+    that holds the most centres of its small device shapes."""
     import klayout.db as db
     found = set()
     unknown = []
@@ -68,17 +71,24 @@ def drawn_windows(folder, columns, rows, window_width, window_height):
         layout = db.Layout()
         layout.read(str(path))
         top = layout.top_cell()
-        region = db.Region()
+        counts = {}
         for layer in layout.layer_indexes():
-            info = layout.get_info(layer)
-            if info.layer in (1, 7):
-                region += db.Region(top.begin_shapes_rec(layer))
-        if region.is_empty():
+            if layout.get_info(layer).layer not in (1, 7):
+                continue
+            for shape in top.begin_shapes_rec(layer).each():
+                box = shape.shape().bbox().transformed(shape.trans()).to_dtype(layout.dbu)
+                if box.width() > window_width or box.height() > window_height:
+                    continue
+                centre = box.center()
+                cell = (int(centre.x // window_width), int(centre.y // window_height))
+                counts[cell] = counts.get(cell, 0) + 1
+        ranked = sorted(counts.items(), key=lambda item: (-item[1], item[0]))
+        # A window over a RAM holds only the edges of its neighbours' cells,
+        # which cannot place it; such a window is reported and not counted
+        if not ranked or ranked[0][1] < PLACING_SHAPES or (len(ranked) > 1 and ranked[0][1] < 5 * ranked[1][1]):
             unknown.append(path.name)
             continue
-        box = region.bbox().to_dtype(layout.dbu)
-        column = int(box.center().x // window_width)
-        row = int(box.center().y // window_height)
+        column, row = ranked[0][0]
         found.add((min(column, columns - 1), min(row, rows - 1)))
     return found, unknown
 
@@ -125,7 +135,7 @@ def main():
         seed = report.get("seed", pathlib.Path(folder).name)
         found, unknown = drawn_windows(folder, columns, rows, window_width, window_height)
         if unknown:
-            log(f"{folder}: {len(unknown)} windows without cells, not placed on the grid")
+            log(f"{folder}: {len(unknown)} windows with too few cells to place on the grid, not counted")
         hits = sorted(window for window in windows if window in found)
         log(f"{folder}: drc {status}, {len(found)} windows, of which {len(hits)} hold new wires: "
             + ", ".join(f"({column}, {row})" for column, row in hits))
