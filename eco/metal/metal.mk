@@ -136,13 +136,14 @@ signoff-eco-metal: eco-metal $(METAL_SRC)/patched $(METAL_TILE_BUILD)/1_synth/br
 # DRC alone, side by side, draw other windows, until each window that the new
 # wires cross has been in a passing draw (make drc-draws-metal SEEDS="1 2 3").
 SEEDS ?= 1 2 3 4
+DRAW_JOBS ?= 3
 METAL_DRC_DRAWS = $(sort $(wildcard $(BUILD)/signoff/bru_tile_metal_eco.drc_*))
 
 .PHONY: drc-draws-metal check-drc-windows-metal
 
 drc-draws-metal: eco-metal $(RAM_LIBS)
 	@for seed in $(SEEDS); do \
-	  ( signoff run signoff/bru_tile_metal_eco.toml --only drc --seed $$seed -j 1 \
+	  ( signoff run signoff/bru_tile_metal_eco.toml --only drc --seed $$seed -j $(DRAW_JOBS) \
 	    --out $(BUILD)/signoff/bru_tile_metal_eco.drc_$$seed > $(METAL_BUILD)/drc_$$seed.log 2>&1; \
 	    echo "drc-draws-metal: seed $$seed: $$(tail -1 $(METAL_BUILD)/drc_$$seed.log)" ) & \
 	done; wait
