@@ -72,7 +72,7 @@ The metal-only change
 two existing nets (``_09412_`` and ``_09433_``, both 0 exactly when a read of
 ``0x0001`` is taken) and a NAND2 of the two error bits' QN make up the
 change, and took ``spare_g29_nand2_0``, ``spare_g29_nor2_0`` and
-``spare_g29_ao22``, 5.7 um from the register. The router routed the nine
+``spare_g29_ao22``, whose AO22 stands 16.3 um from the register. The router routed the nine
 changed nets (three new, the register's old D and the group's tie net routed
 again, and four branches) on M2 and M3 in the held layout; the four markers
 on changed nets were each a branch touching the net that it joins, and
@@ -80,3 +80,54 @@ everything before the NETS section of the spliced DEF was byte for byte the
 ECO'd tile's. The new wires cross five DRC windows: (21, 6), (22, 6),
 (22, 7), (23, 6) and (23, 7), columns of 10 um and rows of 9.783 um from
 the die's origin.
+
+Sign-off
+--------
+
+A first sign-off of the rebuilt tile failed on its record check alone,
+because the spares moved two figures past 2% of ``runs/signoff.csv``::
+
+    fail cell_area_um2 4471.6, recorded as 4380.1 (within 87.6)
+    fail wire_length_um 3.8872e+05, recorded as 3.994e+05 (within 7.99e+03)
+
+A ``--record`` run of all five configurations then passed every other check
+and renewed the file. The release run of ``runs/2026-12-26-release-1.1.rst``
+rebuilt the same layouts from a clean checkout, byte for byte (every DEF and
+GDS has the record build's SHA-256), and its figures are these:
+
+=============================== ===================== =====================
+figure                          release 1.0           release 1.1
+=============================== ===================== =====================
+engine setup, hold              +30.7 ps, +10.2 ps    +24.7 ps, +9.2 ps
+engine static drop, power       0.689%, 18.85 mW      0.666%, 18.88 mW
+engine cells, placed            21,448                21,138 and 180 spares
+ECO'd engine setup, hold        +30.8 ps, +11.3 ps    +30.7 ps, +9.2 ps
+ECO'd engine cells, placed      21,715                21,363 and 180 spares
+tile setup, hold                +31.1 ps, +5.2 ps     +27.7 ps, +7.5 ps
+tile static drop, power         1.502%, 102.36 mW     1.505%, 102.55 mW
+ECO'd tile drop, power          1.517%, 103.10 mW     1.518%, 103.24 mW
+tile cells, placed              28,096                27,982 and 661 spares
+tile's own cells at synthesis   22,285                22,168
+largest fanout, both levels     47, 47                47, 47
+scan links, hold, engine        +10.2 ps              +9.2 ps
+scan links, hold, tile and flat +5.4 ps               +7.4 ps
+flat timing, func, setup, hold  +29.15 ps, +5.18 ps   +12.3 ps, +7.4 ps
+=============================== ===================== =====================
+
+Engine cells at synthesis stayed 18,725. The tile's own synthesis reads the
+engine's slow view, which the rebuilt engine changed, so its count moved by
+117 cells. The flat setup margin fell to +12.3 ps, on the key stream's input
+registers (``key_data[21]`` into ``u_key_port.pin_data[21]``), where the
+tile's own sign-off, which times the engines by their views, reads +27.7 ps.
+
+DRC judged no marker. Markers in rules that stock blocks also break are not
+judged; one such rule is new, V1.S.4, with 7 markers in the engine (four of
+them beside a spare flop) and 30 in the tile.
+
+What was not run
+----------------
+
+* The spare cells are not exercised by any bench; their checks are those of
+  the floorplan checks and the scan chain check.
+* A second seeded DRC draw of the metal change (seed 2) was stopped before
+  its end to leave the cores to the release run, and is not counted.
