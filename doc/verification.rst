@@ -166,19 +166,18 @@ Known weaknesses
 What sign-off leaves out
 ------------------------
 
-The sign-off runs of ``runs/2026-12-26-release.rst`` passed with these
+The sign-off runs of ``runs/2026-12-26-release-1.1.rst`` passed with these
 notes, each a part of the design that the sign-off command did not judge,
 or judged only in part. None is checked in full by another run.
 
 * DRC runs the deck on a sample of windows: 36 of the engine's 132 and 207
   of the tile's 1,035 in each draw. The release run made one draw on each
-  layout. The further draws of ``runs/2026-12-26-drc-draws.rst`` (eight of
-  the frozen tile, four of the ECO'd tile and four of each engine) were on
-  the earlier layouts, before the fanout limit and the scan-link delays;
-  draws may repeat windows, their union was not counted, and no run covered
-  every window. Markers in rules that the kit's stock blocks also break
-  (11 rules at the engine, about 15,000 to 16,000 markers; 15 at the tile,
-  about 258,000) are not judged.
+  layout, and one seeded draw more on the metal change's layout, so that
+  every window that its new wires cross was in two passing draws. No run
+  covered every window. Markers in rules that the kit's stock blocks also
+  break (12 rules at the engine, about 15,300 to 15,600 markers; 16 at the
+  tile, about 257,000) are not judged. One of them, V1.S.4, first appeared
+  with the spare cells (7 markers at the engine, 30 at the tile).
 * The RAMs are black boxes in DRC and LVS, taken as their LEF pins. Their
   timing views are typical only, so paths that touch them are estimates at
   SS and FF, and their power is only what their Liberty and the
@@ -207,6 +206,10 @@ or judged only in part. None is checked in full by another run.
   reassembled DEF with the frozen one byte for byte and prints whether they
   are equal. The sign-off command refuses a start DEF that equals the final
   one.
+* The metal change's frozen check holds the base layers and every layer and
+  cut from V3 up to the ECO'd tile's DEF. M1 to M3 are not held, so wires
+  of untouched nets there are held by the change's own flow, which splices
+  the new routes into the DEF and leaves every other net's text as it was.
 * Equivalence is proved with ``scan_en`` at 0, and the scan outputs are not
   compared. Scan shift is simulated by ``make check-scan-engine`` and
   ``make check-scan-tile`` (without delays), and every scan link is timed

@@ -79,6 +79,9 @@ Metal change
 
 The fix's wires and vias are on M1 (pin access), V1, M2, V2 and M3. Every
 layer and cut from V3 up was held, and found unchanged by the frozen check.
+The final DEF differs from the ECO'd tile's only in the entries of those nine
+nets: everything before the NETS section is the same text, and the other
+30,140 net entries are the same, wires on M1 to M3 included.
 
 The new wires cross five DRC windows of 10 x 9.783 um (column, row from the
 die's origin). Each was in two passing draws: the release run's own draw
@@ -125,5 +128,46 @@ Own checks
 Hand-off
 --------
 
+``make handoff handoff-eco`` wrote six folders, and ``sha256sum -c
+SHA256SUMS`` passed in each: ``bru_engine`` (17 files), ``bru_tile`` (16),
+``bru_engine_eco`` (18), ``bru_tile_eco`` (17), ``bru_tile_metal_eco`` (34)
+and ``flat`` (37). The metal change's folder holds its views, the patched
+interface, the change's plan and used spares, its DRC windows and its own
+flat and scan-link reports. Every GDS is written without time stamps, so a
+rebuild gives the same checksums; the record build of
+``runs/2026-12-26-spares.rst`` gave every DEF and GDS below byte for byte.
+The layouts' checksums:
+
+======================================= ==================================================================
+file                                    SHA-256
+======================================= ==================================================================
+``bru_engine/bru_engine.def``           ``63872a225d53ff02162806b688ecf0df59b9e962b5b51ce7a04a963f517c1843``
+``bru_engine/bru_engine.gds``           ``02a4121b8b80a32bb49b5f71d576665e4c0e4be6bc5e11385f3f10ed21b70f02``
+``bru_tile/bru_tile.def``               ``e5e0742ae88c8038cd1614cacc948c515e1ae965b83bd53f115db46f9fdee5cb``
+``bru_tile/bru_tile.gds``               ``d7354be3a0545ff884a9bee5dfc8fa205a8bfe1e34be50637e6d4ab8f90dbcda``
+``bru_engine_eco/bru_engine.def``       ``af23bbbc007d259a21bec7bba60b2a8b5d00e11c0df4051a8fc0dd257a55c42b``
+``bru_engine_eco/bru_engine.gds``       ``43b7a0b0e960f710b8cdf7452237ea27e48a7d07da23f69561684553c316b34a``
+``bru_tile_eco/bru_tile.def``           ``e5e0742ae88c8038cd1614cacc948c515e1ae965b83bd53f115db46f9fdee5cb``
+``bru_tile_eco/bru_tile.gds``           ``19757c37eacd9c6bdf715d6e58981a4576e14427b0677ca895b40b824c5b9357``
+``bru_tile_metal_eco/bru_tile.def``     ``3c2feec090d606ae685d5eed1311652803d4dc70d31f72566bf60059217da4fb``
+``bru_tile_metal_eco/bru_tile.gds``     ``2f90f9019c69d256a96078828422a7866583a69bbe343ccb6944036364cd5c12``
+======================================= ==================================================================
+
+The two tile DEFs before the metal change are the same file. The layout
+pictures in ``doc/images`` were drawn from this build by ``make picture-tile
+picture-engine``.
+
 What was not run
 ----------------
+
+* DRC ran on a fifth of each die's windows (36 of 132 at the engine, 207 of
+  1,035 at the tile), as the command does on every run; the only further
+  draw was the seeded one of the metal change above (``--seed 1``, 731 s).
+* The RAMs are black boxes in DRC and LVS, and their typical-only views
+  make power, static drop and RAM-path timing estimates.
+* The sign-off bench carries no power watch, so the power rule was checked
+  by the project's run only, on the RTL.
+* No bench drives the spare cells; they are held by the floorplan and scan
+  chain checks.
+* Nothing else of ``doc/verification.rst``, "What sign-off leaves out",
+  was run.

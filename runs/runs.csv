@@ -36,3 +36,14 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-26,bru_tile,release signoff,runs/2026-12-26-release.rst,31.1,0.0,5.2,0,0,4380.1
 2026-12-26,bru_engine_eco,release signoff,runs/2026-12-26-release.rst,30.8,0.0,11.3,0,0,3240.0
 2026-12-26,bru_tile_eco,release signoff,runs/2026-12-26-release.rst,31.1,0.0,5.2,0,0,4380.1
+2026-12-26,bru_engine,signoff,runs/2026-12-26-spares.rst,24.7,0.0,9.2,0,0,3201.3
+2026-12-26,bru_tile,signoff,runs/2026-12-26-spares.rst,27.7,0.0,7.5,0,0,4471.6
+2026-12-26,bru_engine_eco,signoff,runs/2026-12-26-spares.rst,30.7,0.0,9.2,0,0,3230.0
+2026-12-26,bru_tile_eco,signoff,runs/2026-12-26-spares.rst,27.7,0.0,7.5,0,0,4471.6
+2026-12-26,bru_tile_metal_eco,signoff,runs/2026-12-26-spares.rst,28.1,0.0,7.5,0,0,4471.6
+2026-12-26,bru_engine,release signoff,runs/2026-12-26-release-1.1.rst,24.7,0.0,9.2,0,0,3201.3
+2026-12-26,bru_tile,release signoff,runs/2026-12-26-release-1.1.rst,27.7,0.0,7.5,0,0,4471.6
+2026-12-26,bru_engine_eco,release signoff,runs/2026-12-26-release-1.1.rst,30.7,0.0,9.2,0,0,3230.0
+2026-12-26,bru_tile_eco,release signoff,runs/2026-12-26-release-1.1.rst,27.7,0.0,7.5,0,0,4471.6
+2026-12-26,bru_tile_metal_eco,release signoff,runs/2026-12-26-release-1.1.rst,28.1,0.0,7.5,0,0,4471.6
+2026-12-26,bru_tile_metal_eco,drc draws,runs/2026-12-26-release-1.1.rst,,,,,0,
