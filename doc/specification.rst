@@ -581,7 +581,8 @@ two bits' inverted outputs gives ``error``, a NOR2 of two existing nets that
 are both 0 exactly when a read of address ``0x0001`` is taken gives the
 select, and an AO22 adds their product to the register's old D. The changed
 path stays within ``clk``, and the crossing of the held read data to
-``clk_reg`` is unchanged.
+``clk_reg`` is unchanged. The reference model computes the arithmetic alone and
+holds no register file, so the change leaves it as it is.
 
 The fix uses M1 for pin access, V1, M2, V2 and M3. V3, M4 and every layer and
 cut above stay as they are. The change is judged by the sign-off
