@@ -1,5 +1,5 @@
 Spare cells and the metal-only change, 2026-12-26
-================================================
+=================================================
 
 Release 1.0 had no spare cells, so no change after tape-out could be made
 without new base layers. This round adds spare groups to both levels, makes
