@@ -40,7 +40,7 @@ set, in the runs ``test=errors``, ``test=regs`` and ``test=resets``.
 ``make function-metal`` runs sign-off's design and bench checks on the copy
 in CI, and the configuration ``bru_tile_metal_eco`` runs every check on the
 changed layout. The new bench checks fail on the released RTL, where the bit
-reads 0 (12 failing checks in three runs), and on three hand-made mutants of
+reads 0 (19 failing checks in three runs), and on three hand-made mutants of
 the patched line (the bit stuck at 1, an AND for the OR, and
 ``key_overrun`` alone), each in scratch copies that are not kept.
 ``eco/metal/find_fix.py`` chooses the spare cells and nets by simulating
