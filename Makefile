@@ -12,11 +12,16 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 SIGNOFF_HOME ?= /opt/signoff
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+# Threshold voltages of the standard cells: RVT and LVT. A speed grade may
+# add SLVT (make CELL_VTS="RVT LVT SLVT"), and then keeps it out of synthesis
+# and every step but setup repair by its DONT_USE and flow settings.
+CELL_VTS ?= RVT LVT
+vt_short = $(subst SLVT,SL,$(subst LVT,L,$(subst RVT,R,$(1))))
 TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-CELL_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+CELL_LEFS := $(foreach vt,$(call vt_short,$(CELL_VTS)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-# Standard cells of one corner in RVT and LVT; SLVT stays out
-cell_libs = $(foreach vt,RVT LVT,\
+# Standard cells of one corner
+cell_libs = $(foreach vt,$(CELL_VTS),\
 	$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
 	$(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
 	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
@@ -55,19 +60,24 @@ TILE_SDC := constraints/bru_tile.sdc
 TILE_SHIFT_SDC := constraints/bru_tile_shift.sdc
 TILE_FLOW_SDC := constraints/bru_tile_flow.sdc
 
-ENGINE_FLOORPLAN_FLOW := $(addprefix flow/engine/,settings.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
-ENGINE_PLACE_FLOW := $(addprefix flow/engine/,settings.tcl place.tcl scan_stitch.tcl) flow/spare_cells.tcl
-ENGINE_CTS_FLOW := $(addprefix flow/engine/,settings.tcl cts.tcl)
-ENGINE_ROUTE_FLOW := $(addprefix flow/engine/,settings.tcl route.tcl)
-ENGINE_FINISH_FLOW := $(addprefix flow/engine/,settings.tcl finish.tcl)
+# A speed grade's own engine settings, which flow/engine/settings.tcl reads
+# last (make ENGINE_GRADE_SETTINGS=FILE); none for the 1.1 GHz product
+ENGINE_GRADE_SETTINGS ?=
+ENGINE_SETTINGS := flow/engine/settings.tcl $(ENGINE_GRADE_SETTINGS)
+
+ENGINE_FLOORPLAN_FLOW := $(ENGINE_SETTINGS) $(addprefix flow/engine/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
+ENGINE_PLACE_FLOW := $(ENGINE_SETTINGS) $(addprefix flow/engine/,place.tcl scan_stitch.tcl) flow/spare_cells.tcl
+ENGINE_CTS_FLOW := $(ENGINE_SETTINGS) flow/engine/cts.tcl
+ENGINE_ROUTE_FLOW := $(ENGINE_SETTINGS) flow/engine/route.tcl
+ENGINE_FINISH_FLOW := $(ENGINE_SETTINGS) flow/engine/finish.tcl
 
 # Layouts of the kit's cells and abstracts of the engine's RAMs for the GDS;
 # the RAMs have no layout of their own and stay empty cells
-CELL_GDS := $(foreach vt,R L,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS := $(foreach vt,$(call vt_short,$(CELL_VTS)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ENGINE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS ROUTE_THREADS PNR_SKEW_OPTION
+export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS ROUTE_THREADS PNR_SKEW_OPTION ENGINE_GRADE_SETTINGS
 export SLOW_CELL_LIBS FAST_CELL_LIBS TECH_LEF CELL_LEFS DONT_USE
 
 .PHONY: all synth-engine floorplan-engine place-engine cts-engine route-engine finish-engine \
@@ -223,7 +233,7 @@ equivalence-engine: $(ENGINE_BUILD)/equivalence/pass
 VIEW_CORNERS := ss:SS tt:TT ff:FF
 ENGINE_VIEWS := $(ENGINE_BUILD)/views/bru_engine.lef $(foreach corner,$(VIEW_CORNERS),$(ENGINE_BUILD)/views/bru_engine_$(word 1,$(subst :, ,$(corner))).lib)
 
-$(ENGINE_BUILD)/stamps/views: FORCE $(ENGINE_BUILD)/6_final/bru_engine.odb $(ENGINE_FLOW_SDC) flow/engine/views.tcl flow/engine/settings.tcl
+$(ENGINE_BUILD)/stamps/views: FORCE $(ENGINE_BUILD)/6_final/bru_engine.odb $(ENGINE_FLOW_SDC) flow/engine/views.tcl $(ENGINE_SETTINGS)
 	$(call content_stamp,$(ENGINE_BUILD)/6_final/bru_engine.def $(ENGINE_BUILD)/6_final/bru_engine.spef $(filter-out %.odb,$^),$(PNR_VERSION))
 
 $(ENGINE_VIEWS) &: $(ENGINE_BUILD)/stamps/views
@@ -254,12 +264,16 @@ SIGNOFF_JOBS ?= $(THREADS)
 SIGNOFF_RECORD ?=
 SIGNOFF_RELEASE ?=
 
+# The engine's sign-off configuration; a speed grade names its own
+ENGINE_CONFIG ?= signoff/bru_engine.toml
+ENGINE_SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(ENGINE_CONFIG)))
+
 signoff-engine: $(ENGINE_BUILD)/6_final/bru_engine.gds $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_RAM_LIBS)
-	signoff run signoff/bru_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+	signoff run $(ENGINE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # Sign-off's early checks on the placed engine
 early-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
-	signoff run signoff/bru_engine.toml --early $(ENGINE_BUILD)/3_place/bru_engine.def
+	signoff run $(ENGINE_CONFIG) --early $(ENGINE_BUILD)/3_place/bru_engine.def --out $(ENGINE_SIGNOFF_OUT).early
 
 # Tile synthesis with each engine as a macro of its slow view, which the
 # routed engine must give first, so that a clean checkout builds the same tile
@@ -305,11 +319,11 @@ early-tile-synth: $(TILE_EARLY_BUILD)/1_synth/bru_tile.v
 # The project's own checks that need no tile layout, and their bad inputs
 ci-checks: check-slvt-engine check-step-loop check-x-engine check-x-tile check-x-engine-netlist \
 	check-scan-engine check-power-engine test-check-scripts test-step-loop test-x test-scan test-floorplan-tile \
-	test-power-engine
+	test-power-engine check-grade-bench test-grade-bench
 
 # Everything of the above that a landing must pass; the own checks run in a
 # second make, which finds the netlists that the flow has just written
-ci: test model-check function-engine function-tile function-metal ci-flow early-engine early-tile-synth
+ci: test model-check function-engine function-tile function-metal function-1200 ci-flow early-engine early-tile-synth
 	$(MAKE) ci-checks
 
 # Reference model self-checks and the engine's unit benches
@@ -319,7 +333,7 @@ model-check:
 
 # Tests of the project's own scripts
 test:
-	python3 -m unittest tests.test_check_floorplan tests.test_handoff
+	python3 -m unittest tests.test_check_floorplan tests.test_handoff tests.test_layout_sums
 
 clean-engine:
 	rm -rf $(ENGINE_BUILD)
@@ -335,6 +349,9 @@ include scripts/checks.mk
 
 # Metal-only change of the tile
 -include eco/metal/metal.mk
+
+# The 1.2 GHz speed grade
+-include grades/1200/grade.mk
 
 # Both levels from RTL to GDS and through the ECO, their whole sign-off in
 # turn (a tile's run needs its engine's), and the project's own checks on the
@@ -353,7 +370,8 @@ signoff:
 signoff-checks: checks check-floorplan-engine check-spares-engine check-spares-engine-eco \
 	check-floorplan-tile check-floorplan-tile-eco check-floorplan-tile-metal \
 	check-ram-power-engine check-ram-power-tile \
-	flat-timing scan-links flat-timing-eco scan-links-eco flat-timing-metal scan-links-metal
+	flat-timing scan-links flat-timing-eco scan-links-eco flat-timing-metal scan-links-metal \
+	check-layout-sums-1.1
 
 # Hand-off folders in build/handoff: each level before and after the ECO, the
 # tile after the metal-only change, and the flat checks of each, every folder

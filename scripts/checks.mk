@@ -11,10 +11,13 @@ CHECKS_TILE_NETLIST ?= $(call latest_netlist,$(TILE_BUILD),bru_tile,1)
 CHECKS_ENGINE_LAYOUT_NETLIST ?= $(call latest_netlist,$(ENGINE_BUILD),bru_engine,3)
 CHECKS_TILE_LAYOUT_NETLIST ?= $(call latest_netlist,$(TILE_BUILD),bru_tile,3)
 
+# The RTL that the checks read: the released sources, or for a speed grade
+# the patched copy below a folder (make CHECKS_SRC=build/eco_metal/src/)
+CHECKS_SRC ?=
 RTL_MACRO_MODELS := $(sort $(wildcard rtl/macros/*.sv))
 RAM_MODELS := $(filter rtl/macros/fake%,$(RTL_MACRO_MODELS))
-ENGINE_RTL_FILES := rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/engine/*.sv)) $(RTL_MACRO_MODELS)
-TILE_RTL_FILES := $(ENGINE_RTL_FILES) $(sort $(wildcard rtl/tile/*.sv))
+ENGINE_RTL_FILES := $(addprefix $(CHECKS_SRC),rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/engine/*.sv)) $(RTL_MACRO_MODELS))
+TILE_RTL_FILES := $(ENGINE_RTL_FILES) $(addprefix $(CHECKS_SRC),$(sort $(wildcard rtl/tile/*.sv)))
 TILE_PARTNERS := $(sort $(wildcard tb/tile/*.sv))
 
 # Kit cell models of every threshold for netlist runs, made at run time
@@ -111,12 +114,64 @@ check-scan-tile: $(CELL_MODELS)
 
 # RAM power in sign-off's power report of each level
 check-ram-power-engine:
-	python3 scripts/check_ram_power.py --level bru_engine --config signoff/bru_engine.toml \
-	  --report $(BUILD)/signoff/bru_engine/power/instances.tsv
+	python3 scripts/check_ram_power.py --level bru_engine --config $(ENGINE_CONFIG) \
+	  --report $(ENGINE_SIGNOFF_OUT)/power/instances.tsv
 
 check-ram-power-tile:
-	python3 scripts/check_ram_power.py --level bru_tile --config signoff/bru_tile.toml \
-	  --report $(BUILD)/signoff/bru_tile/power/instances.tsv
+	python3 scripts/check_ram_power.py --level bru_tile --config $(TILE_CONFIG) \
+	  --report $(TILE_SIGNOFF_OUT)/power/instances.tsv
+
+# Release 1.1 layouts against their run record's checksums. Sign-off's record
+# check lets every main figure move by 2% (a slack by 2% of the period) and
+# would not see a changed layout.
+LAYOUT_SUMS_1_1 := runs/release-1.1-layouts.sha256
+LAYOUT_SUMS_BAD := $(CHECKS_BUILD)/layout_sums_bad
+LAYOUT_SUMS_DEF := build/bru_tile/6_final/bru_tile.def
+
+.PHONY: check-layout-sums-1.1 test-layout-sums-1.1 check-grade-bench test-grade-bench
+
+check-layout-sums-1.1:
+	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_1)
+
+# The check with the tile's DEF listed as a copy whose version 5.8 reads 5.7
+test-layout-sums-1.1: | $(BUILD)
+	@rm -rf $(LAYOUT_SUMS_BAD) && mkdir -p $(LAYOUT_SUMS_BAD)
+	@cp $(LAYOUT_SUMS_DEF) $(LAYOUT_SUMS_BAD)/bru_tile.def
+	@printf 7 | dd of=$(LAYOUT_SUMS_BAD)/bru_tile.def bs=1 seek=10 conv=notrunc status=none
+	@test "$$(cmp -l $(LAYOUT_SUMS_DEF) $(LAYOUT_SUMS_BAD)/bru_tile.def | wc -l)" -eq 1 \
+	  || { echo "test-layout-sums-1.1: FAIL the copy does not differ from the DEF in one byte"; exit 1; }
+	@sed 's|  $(LAYOUT_SUMS_DEF)$$|  $(LAYOUT_SUMS_BAD)/bru_tile.def|' $(LAYOUT_SUMS_1_1) > $(LAYOUT_SUMS_BAD)/layouts.sha256
+	@grep -q "  $(LAYOUT_SUMS_BAD)/bru_tile.def$$" $(LAYOUT_SUMS_BAD)/layouts.sha256 \
+	  || { echo "test-layout-sums-1.1: FAIL the list does not name the copy"; exit 1; }
+	@if python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_BAD)/layouts.sha256 > $(LAYOUT_SUMS_BAD)/check.log; then \
+	  cat $(LAYOUT_SUMS_BAD)/check.log; echo "test-layout-sums-1.1: FAIL the changed DEF passed"; exit 1; fi
+	@cat $(LAYOUT_SUMS_BAD)/check.log
+	@grep -qE "^check_layout_sums: FAIL $(LAYOUT_SUMS_BAD)/bru_tile.def: [0-9a-f]{64}, listed " $(LAYOUT_SUMS_BAD)/check.log \
+	  || { echo "test-layout-sums-1.1: FAIL the check did not name the changed DEF"; exit 1; }
+	@echo "test-layout-sums-1.1: PASS the DEF with one byte changed fails"
+
+# Bench entries of the 1.2 GHz grade's design files against the locked
+# design files of the layouts that the grade starts from
+GRADE_BENCH_PAIRS := --pair designs/bru_engine_1200.json designs/bru_engine_eco.json \
+	--pair designs/bru_tile_1200.json designs/bru_tile_metal_eco.json
+GRADE_BENCH_BAD := $(CHECKS_BUILD)/grade_bench_bad
+GRADE_BENCH_DROP_RUN := import json; design = json.load(open("designs/bru_tile_1200.json")); \
+	design["bench"]["plusargs"].pop(); json.dump(design, open("$(GRADE_BENCH_BAD)/bru_tile_1200.json", "w"), indent=2)
+
+check-grade-bench:
+	python3 scripts/check_grade_bench.py $(GRADE_BENCH_PAIRS)
+
+# The check on a copy of the tile grade's design file without its last run
+test-grade-bench: | $(BUILD)
+	@rm -rf $(GRADE_BENCH_BAD) && mkdir -p $(GRADE_BENCH_BAD)
+	@python3 -c '$(GRADE_BENCH_DROP_RUN)'
+	@if python3 scripts/check_grade_bench.py --pair $(GRADE_BENCH_BAD)/bru_tile_1200.json designs/bru_tile_metal_eco.json \
+	  > $(GRADE_BENCH_BAD)/check.log; then \
+	  cat $(GRADE_BENCH_BAD)/check.log; echo "test-grade-bench: FAIL the copy without a run passed"; exit 1; fi
+	@cat $(GRADE_BENCH_BAD)/check.log
+	@grep -q "^check_grade_bench: FAIL $(GRADE_BENCH_BAD)/bru_tile_1200.json plusargs: " $(GRADE_BENCH_BAD)/check.log \
+	  || { echo "test-grade-bench: FAIL the check did not name plusargs"; exit 1; }
+	@echo "test-grade-bench: PASS the copy without a run fails on plusargs"
 
 # Floorplan targets of the tile's final layout, before and after the engine
 # ECO: outline, engine places and channels, RAM rows and pin edges, halos,
@@ -126,8 +181,12 @@ TILE_FLOORPLAN_CHECK = python3 scripts/check_tile_floorplan.py --settings flow/t
 
 .PHONY: check-floorplan-tile check-floorplan-tile-eco check-floorplan-tile-metal test-floorplan-tile
 
+# The interface document whose port table the tile's pins follow; a speed
+# grade names its patched copy
+TILE_INTERFACE ?= doc/interface.rst
+
 check-floorplan-tile:
-	$(TILE_FLOORPLAN_CHECK) --interface doc/interface.rst --def $(TILE_BUILD)/6_final/bru_tile.def \
+	$(TILE_FLOORPLAN_CHECK) --interface $(TILE_INTERFACE) --def $(TILE_BUILD)/6_final/bru_tile.def \
 	  --engine-lef $(ENGINE_VIEW_DIR)/bru_engine.lef --spares final
 
 check-floorplan-tile-eco:
@@ -177,8 +236,8 @@ flat_timing = \
 
 # On sign-off's final netlists and extracted parasitics of both levels
 FLAT_BUILD := $(CHECKS_BUILD)/flat
-FLAT_ENGINE_OUT := $(BUILD)/signoff/bru_engine
-FLAT_TILE_OUT := $(BUILD)/signoff/bru_tile
+FLAT_ENGINE_OUT := $(ENGINE_SIGNOFF_OUT)
+FLAT_TILE_OUT := $(TILE_SIGNOFF_OUT)
 FLAT_INPUTS := $(FLAT_ENGINE_OUT)/layout/final.v $(FLAT_TILE_OUT)/layout/final.v \
 	$(foreach corner,SS FF,$(FLAT_ENGINE_OUT)/parasitics/$(corner).spef $(FLAT_TILE_OUT)/parasitics/$(corner).spef)
 flat_extracted = \
@@ -437,18 +496,25 @@ test-flat-timing: $(FLAT_PLACED_INPUTS)
 # the engine's RAMs and clock gates, which a sign-off bench may not hold
 POWER_BUILD := $(CHECKS_BUILD)/power
 POWER_WATCH := tests/power/bru_engine_power_watch.sv
-POWER_RUNS_SCRIPT := import json; print("\n".join(json.load(open("designs/bru_engine.json"))["bench"]["plusargs"]))
+# The design file whose runs are watched, at its clock period; a speed grade
+# names its own
+POWER_DESIGN ?= designs/bru_engine.json
+POWER_PERIOD_NS ?= 0.909
+# The bench, and the folder that the runs start in, where its cases lie
+POWER_TB ?= tb/bru_engine_tb.sv
+POWER_RUN_DIR ?= .
+POWER_RUNS_SCRIPT := import json; print("\n".join(json.load(open("$(POWER_DESIGN)"))["bench"]["plusargs"]))
 
 # $(call power_runs,FOLDER,RTL_ROOT): build the bench on the RTL below RTL_ROOT, run each of its runs
 power_runs = \
 	mkdir -p $(1) && echo "power: building the engine bench on $(2)" && \
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-	  --top-module bru_engine_tb $(addprefix $(2)/,$(ENGINE_RTL_FILES)) tb/bru_engine_tb.sv $(POWER_WATCH) \
+	  --top-module bru_engine_tb $(addprefix $(2)/,$(ENGINE_RTL_FILES)) $(POWER_TB) $(POWER_WATCH) \
 	  --Mdir $(1)/obj -o bru_engine_tb > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }; \
 	python3 -c '$(POWER_RUNS_SCRIPT)' > $(1)/runs.txt && test -s $(1)/runs.txt && \
 	failed=0; while read -r run; do \
 	  name=$$(echo "$$run" | tr -d '+' | tr ' ' ','); \
-	  $(1)/obj/bru_engine_tb $$run +power +period_ns=0.909 > $(1)/$$name.log 2>&1; \
+	  (cd $(POWER_RUN_DIR) && $(abspath $(1))/obj/bru_engine_tb $$run +power +period_ns=$(POWER_PERIOD_NS)) > $(1)/$$name.log 2>&1; \
 	  if grep -qx "BENCH PASS" $(1)/$$name.log && ! grep -q "BENCH FAIL" $(1)/$$name.log; then \
 	    echo "power: $$name: PASS $$(grep -m1 'phases matched' $(1)/$$name.log | sed 's/^\[[0-9]*\] power: //')"; \
 	  else echo "power: $$name: FAIL $$(grep -m1 'power:' $(1)/$$name.log)"; failed=$$((failed + 1)); fi; \

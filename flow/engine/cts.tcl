@@ -195,7 +195,7 @@ report_clock_tree $out/tree_built.rpt
 
 # Repair setup at the slow corner and hold at the fast one
 set cells_before [llength [$block getInsts]]
-repair_timing -setup
+repair_setup
 set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_after_setup}]

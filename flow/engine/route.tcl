@@ -25,7 +25,7 @@ report_stage_figures $out global_before_repair
 set cells_before [llength [$block getInsts]]
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_setup
 set cells_after_setup [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin
 set hold_cells [expr {[llength [$block getInsts]] - $cells_after_setup}]

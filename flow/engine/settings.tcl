@@ -107,6 +107,11 @@ set ram_clock_lead 25
 # hold inside the block reads 4 to 6 ps worse in flat timing of the tile.
 set hold_margin 10
 
+# Cells that setup repair alone may choose: freed while repair_timing -setup
+# runs and barred again after it, so that synthesis, the tree, design repair
+# and hold repair never place them. None unless a speed grade names some.
+set repair_only_cells {}
+
 # Routing
 # Global routing keeps a quarter of each layer's tracks in hand for the
 # detailed router. Detailed routing stays on the signal layers, M2 to M6, and
@@ -207,6 +212,7 @@ proc report_stage_figures {out stage} {
   set dbu [$block getDbUnitsPerMicron]
   set cells 0
   set spare_cells 0
+  set slvt_cells 0
   set cell_area 0.0
   set macro_area 0.0
   foreach inst [$block getInsts] {
@@ -218,6 +224,9 @@ proc report_stage_figures {out stage} {
       incr spare_cells
     } elseif {![$master isFiller] && [$master getName] ne $tap_cell} {
       incr cells
+      if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt_cells
+      }
       set cell_area [expr {$cell_area + $area}]
     }
   }
@@ -226,6 +235,7 @@ proc report_stage_figures {out stage} {
   set figures [open $out/$stage.figures w]
   puts $figures "cells $cells"
   puts $figures "spare_cells $spare_cells"
+  puts $figures "slvt_cells $slvt_cells"
   puts $figures "cell_area_um2 $cell_area"
   puts $figures "utilization [expr {($cell_area + $macro_area) / $core_area}]"
   foreach corner $corners {
@@ -236,4 +246,23 @@ proc report_stage_figures {out stage} {
   }
   close $figures
   report_design_area
+}
+
+# Setup repair. Cells reserved for it join only in a second pass, which
+# takes on the paths that still fail after the first.
+proc repair_setup {args} {
+  global repair_only_cells
+  repair_timing -setup {*}$args
+  if {[llength $repair_only_cells] == 0 || [sta::worst_slack -max] >= 0} {
+    return
+  }
+  unset_dont_use $repair_only_cells
+  repair_timing -setup {*}$args
+  set_dont_use $repair_only_cells
+}
+
+# A speed grade's own settings, read last so that they take the place of the
+# values above (make ENGINE_GRADE_SETTINGS=FILE)
+if {[info exists ::env(ENGINE_GRADE_SETTINGS)] && $::env(ENGINE_GRADE_SETTINGS) ne ""} {
+  source $::env(ENGINE_GRADE_SETTINGS)
 }

@@ -31,7 +31,7 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup at the slow corner
-repair_timing -setup
+repair_setup
 
 # Legalize
 detailed_placement

@@ -1,10 +1,15 @@
 # Tile flow, included by the top Makefile
 
-TILE_FLOW := $(addprefix flow/tile/,settings.tcl floorplan.tcl pins.tcl pdn.tcl place.tcl scan_stitch.tcl) \
+# A speed grade's own tile settings, which flow/tile/settings.tcl reads last
+# (make TILE_GRADE_SETTINGS=FILE); none for the 1.1 GHz product
+TILE_GRADE_SETTINGS ?=
+TILE_SETTINGS := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS)
+
+TILE_FLOW := $(TILE_SETTINGS) $(addprefix flow/tile/,floorplan.tcl pins.tcl pdn.tcl place.tcl scan_stitch.tcl) \
 	flow/engine/scan_swap.tcl flow/spare_cells.tcl
-TILE_CTS_FLOW := $(addprefix flow/tile/,settings.tcl cts.tcl)
-TILE_ROUTE_FLOW := $(addprefix flow/tile/,settings.tcl route.tcl)
-TILE_FINISH_FLOW := $(addprefix flow/tile/,settings.tcl finish.tcl)
+TILE_CTS_FLOW := $(TILE_SETTINGS) flow/tile/cts.tcl
+TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl
+TILE_FINISH_FLOW := $(TILE_SETTINGS) flow/tile/finish.tcl
 
 # The engine's abstract and timing views; another folder with the same files
 # can stand in for them (make ENGINE_VIEW_DIR=...)
@@ -15,7 +20,7 @@ TILE_ENGINE_FIGURES := $(foreach corner,ss ff,$(ENGINE_VIEW_DIR)/bru_engine_$(co
 # Abstracts of the tile's RAMs for the GDS, which stay empty cells
 TILE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 
-export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF
+export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF TILE_GRADE_SETTINGS
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile finish-tile gds-tile signoff-tile \
 	picture-tile early-tile clean-tile views-tile
@@ -104,15 +109,19 @@ gds-tile: $(TILE_BUILD)/6_final/bru_tile.gds
 
 # Sign-off of the routed tile, every check; it needs the engine's own whole
 # run on the same engine GDS, and a whole run takes a while
+# The tile's sign-off configuration; a speed grade names its own
+TILE_CONFIG ?= signoff/bru_tile.toml
+TILE_SIGNOFF_OUT := $(BUILD)/signoff/$(basename $(notdir $(TILE_CONFIG)))
+
 signoff-tile: $(TILE_BUILD)/6_final/bru_tile.gds $(TILE_BUILD)/1_synth/bru_tile.v $(RAM_LIBS)
-	signoff run signoff/bru_tile.toml -D engine_views=$(ENGINE_VIEW_DIR) -D tile_build=$(TILE_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
+	signoff run $(TILE_CONFIG) -D engine_views=$(ENGINE_VIEW_DIR) -D tile_build=$(TILE_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)
 
 # Tile timing views and abstract for the accelerator around it, one session a
 # corner, from the flow's constraints without their drivers (a command that
 # runs on over several lines goes whole)
 TILE_VIEWS := $(TILE_BUILD)/views/bru_tile.lef $(foreach corner,$(VIEW_CORNERS),$(TILE_BUILD)/views/bru_tile_$(word 1,$(subst :, ,$(corner))).lib)
 
-$(TILE_BUILD)/stamps/views: FORCE $(TILE_BUILD)/6_final/bru_tile.odb $(TILE_FLOW_SDC) flow/tile/views.tcl flow/tile/settings.tcl \
+$(TILE_BUILD)/stamps/views: FORCE $(TILE_BUILD)/6_final/bru_tile.odb $(TILE_FLOW_SDC) flow/tile/views.tcl $(TILE_SETTINGS) \
 		$(TILE_ENGINE_VIEWS)
 	$(call content_stamp,$(TILE_BUILD)/6_final/bru_tile.def $(TILE_BUILD)/6_final/bru_tile.spef $(filter-out %.odb,$^),$(PNR_VERSION))
 
@@ -141,7 +150,8 @@ doc/images/bru_tile_routed.png: $(TILE_BUILD)/6_final/bru_tile.odb flow/tile/pic
 
 # Sign-off's early checks on the placed tile
 early-tile: $(TILE_BUILD)/3_place/bru_tile.odb
-	signoff run signoff/bru_tile.toml -D engine_views=$(ENGINE_VIEW_DIR) --early $(TILE_BUILD)/3_place/bru_tile.def
+	signoff run $(TILE_CONFIG) -D engine_views=$(ENGINE_VIEW_DIR) -D tile_build=$(TILE_BUILD) --early $(TILE_BUILD)/3_place/bru_tile.def \
+	  --out $(TILE_SIGNOFF_OUT).early
 
 clean-tile:
 	rm -rf $(foreach stage,2_floorplan 3_place 4_cts 5_route 6_final,$(TILE_BUILD)/$(stage)) \

@@ -1,0 +1,65 @@
+# The 1.2 GHz speed grade (release 1.2): release 1.1's function, the engine
+# ECO and the status register's change in its base layers, built again from
+# RTL to GDS for a 0.833 ns core clock.
+#
+# The grade runs the same rules as the 1.1 GHz product in a second make, with
+# its own build folders, sources, constraints, settings and configurations
+# named on that make's command line, so that nothing the 1.1 rules read
+# changes. Its sources are the metal change's patched copy (the engine ECO's
+# patch and then the status register's), which the 1.1 rules write.
+
+GRADE_1200_ENGINE_BUILD := $(BUILD)/bru_engine_1200
+GRADE_1200_TILE_BUILD := $(BUILD)/bru_tile_1200
+
+# Standard cells: SLVT joins for setup repair alone, barred from everything
+# else by DONT_USE and freed only inside repair by the grade's settings
+GRADE_1200_VTS := RVT LVT SLVT
+GRADE_1200_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+GRADE_1200_MAKE = $(MAKE) --no-print-directory \
+	CELL_VTS="$(GRADE_1200_VTS)" DONT_USE="$(GRADE_1200_DONT_USE)" \
+	ENGINE_BUILD=$(GRADE_1200_ENGINE_BUILD) TILE_BUILD=$(GRADE_1200_TILE_BUILD) \
+	ENGINE_RTL="$(addprefix $(METAL_SRC)/,$(ENGINE_RTL))" TILE_RTL="$(METAL_TILE_RTL)" \
+	CHECKS_SRC=$(METAL_SRC)/ \
+	ENGINE_SDC=constraints/bru_engine_1200.sdc ENGINE_SHIFT_SDC=constraints/bru_engine_1200_shift.sdc \
+	ENGINE_FLOW_SDC=constraints/bru_engine_1200_flow.sdc \
+	TILE_SDC=constraints/bru_tile_1200.sdc TILE_SHIFT_SDC=constraints/bru_tile_1200_shift.sdc \
+	TILE_FLOW_SDC=constraints/bru_tile_1200_flow.sdc \
+	ENGINE_GRADE_SETTINGS=grades/1200/engine.tcl TILE_GRADE_SETTINGS=grades/1200/tile.tcl \
+	ENGINE_CONFIG=signoff/bru_engine_1200.toml TILE_CONFIG=signoff/bru_tile_1200.toml \
+	TILE_INTERFACE=$(METAL_SRC)/doc/interface.rst \
+	CHECKS_BUILD=$(BUILD)/checks_1200 \
+	POWER_DESIGN=designs/bru_engine_1200.json POWER_PERIOD_NS=0.833 \
+	POWER_TB=$(ECO_SRC)/tb/bru_engine_tb.sv POWER_RUN_DIR=$(ECO_SRC)
+
+.PHONY: grade-src-1200 signoff-1200 checks-1200 function-1200
+
+# The patched sources, by the 1.1 rules
+grade-src-1200:
+	$(MAKE) --no-print-directory eco-src-engine eco-src-metal
+
+# Any rule of the 1.1 flow on the grade: make place-engine-1200,
+# route-tile-1200, signoff-engine-1200, flat-timing-1200 and so on
+%-1200: grade-src-1200
+	$(GRADE_1200_MAKE) $*
+
+# Sign-off's checks of the grade's RTL and bench, which need no layout
+function-1200: grade-src-1200
+	signoff run signoff/bru_engine_1200.toml --only lock,design,bench --out $(BUILD)/signoff/bru_engine_1200.function
+	signoff run signoff/bru_tile_1200.toml --only lock,design,bench --out $(BUILD)/signoff/bru_tile_1200.function
+
+# The project's own checks on the grade
+GRADE_1200_CHECKS := checks check-floorplan-engine check-spares-engine check-floorplan-tile \
+	check-ram-power-engine check-ram-power-tile flat-timing scan-links
+
+checks-1200: grade-src-1200
+	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
+
+# Both levels from RTL to GDS, each signed off in full (the tile's run needs
+# its engine's), and the project's own checks on them. The tile's frozen
+# comparison reads the 1.1 metal change's final layout.
+signoff-1200: grade-src-1200
+	$(MAKE) --no-print-directory $(METAL_TILE_BUILD)/6_final/bru_tile.def
+	$(GRADE_1200_MAKE) signoff-engine
+	$(GRADE_1200_MAKE) signoff-tile
+	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
