@@ -3,10 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan, and again later from the requirements and
-the plan alone. Each finding below is a case worked through the plan that
-fails, with the fix that the specification now carries and the test or run
-that covers it. A row whose cover is "open" has no test yet and is listed as
-a miss in the README.
+the plan alone. The plans of releases 1.1 and 1.2 had reviews of their own,
+given in the last two sections. Each finding below is a case worked through
+the plan that fails, with the fix that the specification now carries and the
+test or run that covers it. A row whose cover is "open" has no test yet and
+is listed as a miss in the README.
 
 First review
 ------------
@@ -246,3 +247,95 @@ second review.
        links of the changed tile in the own checks and its hand-off folder.
      - floorplan checks of both levels (group distance); ``make
        flat-timing-metal`` and ``make scan-links-metal``
+
+Review of the release 1.2 plan
+------------------------------
+
+These findings come from the review of the plan for release 1.2, which adds
+the 1.2 GHz speed grade. They are numbered on from the release 1.1 review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 23
+     - The plan gave the edge ports' registers a clock of their own with a
+       short insertion delay. Sign-off counts port budgets from the mean
+       clock arrival at the level's registers and holds every port register
+       within 30 ps of it (ASAP7). A group at about 150 ps against a mean of
+       about 343 ps at SS breaks that bound at both corners, and it moves the
+       key input's capture edge 190 ps earlier, which leaves about 80 ps of
+       the 264 ps that the plan gave the key input.
+     - high
+     - The port registers stay on the main tree, within a few picoseconds of
+       the mean. The margin comes from placing them beside their pins and
+       taking them out of the tree's late tail, which set the hold padding at
+       FF.
+     - sign-off's clocks check (port skew) and setup and hold of
+       ``bru_tile_1200``; flat timing of the grade
+   * - 24
+     - The engine's static drop, 0.666 to 0.737% at 1.1 GHz, scales to 0.727
+       to 0.804% at 1.2 GHz against its 0.75%, before SLVT leakage is added.
+       The one remedy measured, a denser M5 grid, cost 13 ps of setup, so the
+       engine needs about 64 ps rather than 50, and a grid settled after SLVT
+       repair undoes that repair.
+     - medium
+     - The engine's grid is settled first. A remedy where the drop peaks is
+       tried before a denser grid everywhere, and its setup cost is measured.
+       Timing repair follows.
+     - sign-off's ir check of ``bru_engine_1200``; the grade's engine run
+       record, before and after the grid change
+   * - 25
+     - Scaling the key stream budget to 65% of the new cycle (542 ps) breaks
+       the drop-in. The fabric's route is the same wire at 1.2 GHz and still
+       takes 590 ps, so a tile closed at 542 ps is 48 ps short on every key
+       beat and credit in the accelerator, and 34 ps short on the ciphertext
+       and result ports.
+     - medium
+     - Budgets stay in picoseconds, 590 ps for the key stream (71% of the
+       cycle) and 410 ps for ciphertext and result. The key input then has
+       216 ps inside the tile.
+     - sign-off setup and hold of ``bru_tile_1200`` under these budgets;
+       flat timing of the grade
+   * - 26
+     - A grade patch in ``eco/`` would be taken by the release 1.1 engine
+       ECO's rule, which applies every ``eco/*.patch`` in sorted order, and
+       the 1.1 layouts would be rebuilt from other RTL. Nothing compared
+       their checksums, and the record check allows 2% of the period, so all
+       five 1.1 configurations could still pass under ``--release`` with
+       changed layouts.
+     - medium
+     - The grade's patches and settings stay out of what the 1.1 rules read
+       (``grades/1200/``). ``make signoff`` compares the DEF and GDS
+       checksums of the 1.1 layouts with the release 1.1 run record.
+     - ``make check-layout-sums-1.1``, seen to fail once on a changed DEF;
+       the release 1.2 run
+   * - 27
+     - The tile's bench catches 26 of 30 mutants, which is exactly the bar.
+       An RTL patch for the grade changes its part of the mutant draw, a
+       single new survivor fails the grade, and the usual answer, a better
+       test, is barred because the bench is locked. The bench's runs were
+       also outside the lock.
+     - low
+     - Mutants are run on the patched copy before a grade patch lands. A
+       survivor stays listed, and the new test is put forward for admission
+       to the locked bench. The two design files whose runs the grade repeats
+       are locked, and the grade's bench entries must equal theirs.
+     - sign-off's mutants check of ``bru_engine_1200`` and
+       ``bru_tile_1200``; ``make check-grade-bench`` in CI, which compares
+       the grade's bench entries with the locked ones
+
+The review also checked the following and found them sound. The budget
+arithmetic and the scaling of RAM power hold, as do the engine's starting
+setup deficit of about 45 to 51 ps and the tile's static drop at 1.2 GHz
+(about 1.66% of its 1.75%, before leakage). The benches read ``+period_ns``
+from the design file, so the locked benches and the power workload run at
+0.833 ns. The SLVT share script counts each level's own cells. Shift and
+``clk_reg`` stay at 5 ns, so the synchronizers' bounds still hold. The ECO
+copies write only under ``build/`` and rewrite no locked file, and the frozen
+comparison accepts a start DEF from another build.

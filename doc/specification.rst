@@ -593,3 +593,95 @@ with the patched RTL's synthesis. Sign-off checks a fifth of the DRC windows
 in each run, so seeded DRC runs are made until every window that the new
 wires cross has been in a passing run (``make drc-draws-metal``, then
 ``make check-drc-windows-metal``).
+
+Speed grades
+------------
+
+Release 1.1, signed off at 1.1 GHz (0.909 ns), remains the released product.
+Release 1.2 adds a speed grade at 1.2 GHz (0.833 ns) for accelerators built
+with 9.6 Gb/s HBM3E, which run their tiles at one eighth of the memory's pin
+rate. The grade is a new build of release 1.1's function from RTL to GDS for
+the faster clock. It drops into the 1.1 GHz tile's place in the accelerator
+with the same outline, the same pins in the same places, the same power feed
+points (bumps) and the same routes to its partners.
+
+The grade is a new mask set, so its base layers carry the whole function of
+release 1.1. Its sources are the released RTL with the engine ECO's patch and
+then the status register's patch (status bit 3, ``error``) applied, the same
+patched sources that ``bru_engine_eco`` and ``bru_tile_metal_eco`` are judged
+against. The engine is hardened once as ``bru_engine_1200``, and the tile
+``bru_tile_1200`` places four copies of it. ``make signoff-1200`` builds both
+levels and signs them off.
+
+The targets of both grades hold at the slow corner (SS, 0.63 V, 100 C) with
+5% OCV for setup and at the fast corner (FF) as well for hold:
+
+=================================================== ============================ ============================
+target                                              1.1 GHz                      1.2 GHz
+=================================================== ============================ ============================
+core clock, mission mode                            0.909 ns                     0.833 ns
+core clock in shift, ``clk_reg`` in both modes      5 ns                         5 ns
+setup and hold uncertainty                          27 ps and 8 ps               27 ps and 8 ps
+key stream input and output delay                   0.590 ns (65% of the cycle)  0.590 ns (71% of the cycle)
+ciphertext and result input and output delay        0.410 ns                     0.410 ns
+register port input and output delay                2.5 ns (``clk_reg``)         2.5 ns (``clk_reg``)
+scan input and output delay in shift                2.5 ns                       2.5 ns
+key input, mean clock edge to register setup        0.292 ns                     0.216 ns
+engine port budget outside, inside the engine       0.300 ns, 0.582 ns           0.300 ns, 0.506 ns
+RAM power, each ``fakeram7_256x256``                2.0 mW                       2.182 mW
+RAM power, every other macro                        1.0 mW                       1.091 mW
+static drop                                         0.75% in an engine, 1.75%    0.75% in an engine, 1.75%
+                                                    from the bumps               from the bumps
+SLVT share of cells                                 at most 28% at each level,   at most 28% at each level,
+                                                    none used                    setup repair only
+engine outline                                      117.342 x 106.920 um         117.342 x 106.920 um
+tile outline                                        450 x 225 um                 450 x 225 um
+step loop                                           at most 12 cycles            at most 12 cycles
+step                                                at most 7,600 cycles         at most 7,600 cycles
+                                                    (6.91 us)                    (6.33 us)
+fanout                                              at most 47 loads a net       at most 47 loads a net
+=================================================== ============================ ============================
+
+The port budgets stay in picoseconds rather than scaling with the cycle,
+because the partners' routes are the same wires at either grade. They count
+from the mean clock arrival at the level's registers, so the key input has
+0.833 - 0.590 - 0.027 = 0.216 ns from the mean clock edge to a register's
+setup. The RAMs' power scales with the clock frequency. Synthesis maps to
+RVT and LVT cells alone, as at 1.1 GHz, and in the grade SLVT cells are used
+only by setup repair. The spare cells are the groups of release 1.1 and are
+counted apart from the function's cells.
+
+The fanout limit is derived under Targets above from the transition limit of
+BUFx2 at SS (44.5 fF) and a load of 0.94 fF. Neither figure depends on the
+clock period, so at 0.833 ns the derivation gives the same 47 loads. The load
+per net will be measured again on the grade's routed layouts, at SS with each
+level's extracted parasitics over the nets of 8 or more loads, and the limit
+follows from that figure in the same way.
+
+The tile keeps 0.300 ns outside the engine on each side, because its wires
+and port registers there are those of the 1.1 GHz tile. The engine has the
+rest of the cycle inside, 0.833 - 0.300 - 0.027 = 0.506 ns from an input pin
+to its first register and the same from its last register to an output pin.
+
+Sign-off holds every register on a port path within 30 ps of the mean clock
+arrival at every corner (5% of the period, or 30 ps for ASAP7). The grade
+therefore keeps the key, ciphertext and result port registers on the main
+clock tree, placed beside their pins and clocked within a few picoseconds of
+the mean. A clock of their own with a short insertion delay would break that
+bound.
+
+The grade's sign-off configurations, constraints
+(``constraints/bru_engine_1200*.sdc`` and ``constraints/bru_tile_1200*.sdc``)
+and flow settings and patches (``grades/1200/``) are kept apart from release
+1.1's, and the make that builds the grade names them on its command line. The
+flow scripts that both grades share read a grade's settings, its added
+threshold voltage and its configuration only when make names them, so
+``make signoff`` must still rebuild release 1.1's five layouts byte for byte.
+A project check in ``make signoff`` compares their DEF and GDS files with the
+SHA-256 sums in the release 1.1 run record (*Release 1.1 run, 2026-12-26*,
+Hand-off).
+
+The RTL is not changed for the grade unless a path report shows that no
+physical means closes the path. Such a change is a separate patch for the
+grade, applied after the other two. Its mutants are run on the patched copy
+before it lands, and the locked bench, unchanged, must pass on that copy.
