@@ -437,6 +437,28 @@ flat-timing-placed-func: $(FLAT_PLACED_INPUTS)
 flat-timing-placed-shift: $(FLAT_PLACED_INPUTS)
 	$(call flat_estimated,shift,$(TILE_SHIFT_SDC))
 
+# Clock arrival, buffers and slack at the tile's key, ciphertext and result
+# port registers, from a tile's sign-off folder with the engines by their
+# views: $(call port_registers,TILE_OUT,ENGINE_VIEWS,SDC,OUT_DIR)
+port_registers = \
+	PORT_REGISTERS_TILE_OUT=$(1) PORT_REGISTERS_ENGINE_VIEWS=$(2) PORT_REGISTERS_SDC=$(3) PORT_REGISTERS_OUT=$(4) \
+	PORT_REGISTERS_RAM_LIBS="$(TILE_RAM_LIBS)" SLOW_CELL_LIBS="$(SLOW_CELL_LIBS)" FAST_CELL_LIBS="$(FAST_CELL_LIBS)" \
+	$(call place_and_route,scripts/port_registers.tcl,$(4)/port_registers.log); \
+	grep "^port_registers.tcl:" $(4)/port_registers.log
+
+# The 1.1 tile after the metal change, with the ECO'd engine, unless these
+# name another (make port-registers PORT_REGISTERS_TILE_OUT=build/signoff/bru_tile_eco)
+PORT_REGISTERS_TILE_OUT ?= $(BUILD)/signoff/bru_tile_metal_eco
+PORT_REGISTERS_ENGINE_VIEWS ?= $(ECO_ENGINE_VIEW_DIR)
+PORT_REGISTERS_SDC ?= $(TILE_SDC)
+PORT_REGISTERS_OUT ?= $(CHECKS_BUILD)/port_registers
+
+.PHONY: port-registers
+
+port-registers: $(TILE_RAM_LIBS)
+	@mkdir -p $(PORT_REGISTERS_OUT)
+	$(call port_registers,$(PORT_REGISTERS_TILE_OUT),$(PORT_REGISTERS_ENGINE_VIEWS),$(PORT_REGISTERS_SDC),$(PORT_REGISTERS_OUT))
+
 # Tests of these checks, each on a deliberately bad input that must fail
 test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing test-floorplan-tile test-power-engine
 

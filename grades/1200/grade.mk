@@ -8,8 +8,12 @@
 # changes. Its sources are the metal change's patched copy (the engine ECO's
 # patch and then the status register's), which the 1.1 rules write.
 
-GRADE_1200_ENGINE_BUILD := $(BUILD)/bru_engine_1200
-GRADE_1200_TILE_BUILD := $(BUILD)/bru_tile_1200
+# Build folders and settings; a trial may name others
+GRADE_1200_ENGINE_BUILD ?= $(BUILD)/bru_engine_1200
+GRADE_1200_TILE_BUILD ?= $(BUILD)/bru_tile_1200
+GRADE_1200_ENGINE_SETTINGS ?= grades/1200/engine.tcl
+GRADE_1200_TILE_SETTINGS ?= grades/1200/tile.tcl
+GRADE_1200_TILE_SIGNOFF ?= $(BUILD)/signoff/bru_tile_1200
 
 # Standard cells: SLVT joins for setup repair alone, barred from everything
 # else by DONT_USE and freed only inside repair by the grade's settings
@@ -19,16 +23,18 @@ GRADE_1200_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
 GRADE_1200_MAKE = $(MAKE) --no-print-directory \
 	CELL_VTS="$(GRADE_1200_VTS)" DONT_USE="$(GRADE_1200_DONT_USE)" \
 	ENGINE_BUILD=$(GRADE_1200_ENGINE_BUILD) TILE_BUILD=$(GRADE_1200_TILE_BUILD) \
+	ENGINE_VIEW_DIR=$(GRADE_1200_ENGINE_BUILD)/views \
 	ENGINE_RTL="$(addprefix $(METAL_SRC)/,$(ENGINE_RTL))" TILE_RTL="$(METAL_TILE_RTL)" \
 	CHECKS_SRC=$(METAL_SRC)/ \
 	ENGINE_SDC=constraints/bru_engine_1200.sdc ENGINE_SHIFT_SDC=constraints/bru_engine_1200_shift.sdc \
 	ENGINE_FLOW_SDC=constraints/bru_engine_1200_flow.sdc \
 	TILE_SDC=constraints/bru_tile_1200.sdc TILE_SHIFT_SDC=constraints/bru_tile_1200_shift.sdc \
 	TILE_FLOW_SDC=constraints/bru_tile_1200_flow.sdc \
-	ENGINE_GRADE_SETTINGS=grades/1200/engine.tcl TILE_GRADE_SETTINGS=grades/1200/tile.tcl \
+	ENGINE_GRADE_SETTINGS=$(GRADE_1200_ENGINE_SETTINGS) TILE_GRADE_SETTINGS=$(GRADE_1200_TILE_SETTINGS) \
 	ENGINE_CONFIG=signoff/bru_engine_1200.toml TILE_CONFIG=signoff/bru_tile_1200.toml \
 	TILE_INTERFACE=$(METAL_SRC)/doc/interface.rst \
 	CHECKS_BUILD=$(BUILD)/checks_1200 \
+	PORT_REGISTERS_TILE_OUT=$(GRADE_1200_TILE_SIGNOFF) PORT_REGISTERS_ENGINE_VIEWS=$(GRADE_1200_ENGINE_BUILD)/views \
 	POWER_DESIGN=designs/bru_engine_1200.json POWER_PERIOD_NS=0.833 \
 	POWER_TB=$(ECO_SRC)/tb/bru_engine_tb.sv POWER_RUN_DIR=$(ECO_SRC)
 
@@ -50,7 +56,7 @@ function-1200: grade-src-1200
 
 # The project's own checks on the grade
 GRADE_1200_CHECKS := checks check-floorplan-engine check-spares-engine check-floorplan-tile \
-	check-ram-power-engine check-ram-power-tile flat-timing scan-links
+	check-ram-power-engine check-ram-power-tile flat-timing scan-links port-registers
 
 checks-1200: grade-src-1200
 	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
