@@ -406,15 +406,17 @@ $(HANDOFF_NOTES)/%/bru_engine_port_budgets.txt: signoff/%.toml signoff/bru_engin
 
 $(HANDOFF_NOTES)/bru_engine_eco/bru_engine_port_budgets.txt: $(ECO_ENGINE_BUILD)/3_edit/frozen.toml
 
-# Engine
+# Engine, in a folder named by its configuration
+ENGINE_NAME := $(basename $(notdir $(ENGINE_CONFIG)))
 ENGINE_HANDOFF := $(addprefix $(ENGINE_BUILD)/6_final/bru_engine.,odb def gds v spef) $(ENGINE_VIEWS) \
-	$(ENGINE_SDC) $(ENGINE_SHIFT_SDC) signoff/bru_engine.toml signoff/bru_engine.limits.toml \
-	$(addprefix $(HANDOFF_NOTES)/bru_engine/,bru_engine_port_budgets.txt signoff_report.json signoff_summary.txt)
+	$(ENGINE_SDC) $(ENGINE_SHIFT_SDC) $(ENGINE_CONFIG) signoff/$(ENGINE_NAME).limits.toml \
+	$(addprefix $(HANDOFF_NOTES)/$(ENGINE_NAME)/,bru_engine_port_budgets.txt signoff_report.json signoff_summary.txt)
 
 # Tile
+TILE_NAME := $(basename $(notdir $(TILE_CONFIG)))
 TILE_HANDOFF := $(addprefix $(TILE_BUILD)/6_final/bru_tile.,odb def gds v spef) $(TILE_VIEWS) \
-	$(TILE_SDC) $(TILE_SHIFT_SDC) signoff/bru_tile.toml signoff/bru_tile.limits.toml \
-	$(addprefix $(HANDOFF_NOTES)/bru_tile/,signoff_report.json signoff_summary.txt)
+	$(TILE_SDC) $(TILE_SHIFT_SDC) $(TILE_CONFIG) signoff/$(TILE_NAME).limits.toml \
+	$(addprefix $(HANDOFF_NOTES)/$(TILE_NAME)/,signoff_report.json signoff_summary.txt)
 
 # Engine after the ECO, with the frozen comparison's exceptions that its
 # configuration includes
@@ -455,10 +457,19 @@ $(METAL_BUILD)/drc_windows.json:
 	@echo "handoff: FAIL no $@; run make check-drc-windows-metal first"; exit 1
 
 handoff: $(ENGINE_HANDOFF) $(TILE_HANDOFF)
-	$(call handoff_folder,$(HANDOFF)/bru_engine,$(ENGINE_HANDOFF))
-	$(call handoff_sums,$(HANDOFF)/bru_engine)
-	$(call handoff_folder,$(HANDOFF)/bru_tile,$(TILE_HANDOFF))
-	$(call handoff_sums,$(HANDOFF)/bru_tile)
+	$(call handoff_folder,$(HANDOFF)/$(ENGINE_NAME),$(ENGINE_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/$(ENGINE_NAME))
+	$(call handoff_folder,$(HANDOFF)/$(TILE_NAME),$(TILE_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/$(TILE_NAME))
+
+# A speed grade's hand-off: each level as above, with the flat checks'
+# reports of the grade in the tile's folder
+.PHONY: handoff-grade
+handoff-grade: $(ENGINE_HANDOFF) $(TILE_HANDOFF) $(FLAT_HANDOFF)
+	$(call handoff_folder,$(HANDOFF)/$(ENGINE_NAME),$(ENGINE_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/$(ENGINE_NAME))
+	$(call handoff_folder,$(HANDOFF)/$(TILE_NAME),$(TILE_HANDOFF) $(FLAT_HANDOFF))
+	$(call handoff_sums,$(HANDOFF)/$(TILE_NAME))
 
 handoff-eco: $(ECO_ENGINE_HANDOFF) $(ECO_TILE_HANDOFF) $(FLAT_HANDOFF) $(FLAT_ECO_HANDOFF) $(METAL_HANDOFF) $(FLAT_METAL_HANDOFF)
 	$(call handoff_folder,$(HANDOFF)/bru_engine_eco,$(ECO_ENGINE_HANDOFF))

@@ -11,6 +11,18 @@ bru_engine,setup_slack_ns,0.024714
 bru_engine,synth_cells,18725
 bru_engine,timed_endpoints,14158
 bru_engine,wire_length_um,151907
+bru_engine_1200,cell_area_um2,3273.95
+bru_engine_1200,core_area_um2,12305.2
+bru_engine_1200,die_area_um2,12546.2
+bru_engine_1200,excepted_endpoints,0
+bru_engine_1200,exceptions,2
+bru_engine_1200,hold_slack_ns,0.013796
+bru_engine_1200,period_ns,0.833
+bru_engine_1200,power_mw,21.0196
+bru_engine_1200,setup_slack_ns,0.018952
+bru_engine_1200,synth_cells,19036
+bru_engine_1200,timed_endpoints,14158
+bru_engine_1200,wire_length_um,155471
 bru_engine_eco,cell_area_um2,3230.04
 bru_engine_eco,core_area_um2,12305.2
 bru_engine_eco,die_area_um2,12546.2

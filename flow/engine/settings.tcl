@@ -58,8 +58,6 @@ set pin_layers {M4}
 set rail_width 0.018
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
-# A grade may add M5 straps beside the RAM edges that rows end at
-set ram_edge_straps 0
 set supply_pin_layer M6
 
 # Routing layers

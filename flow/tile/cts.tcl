@@ -39,6 +39,36 @@ foreach iterm [$clock_net getITerms] {
 puts "cts.tcl: [llength $engine_clock_pins] engine and [llength $ram_clock_pins] RAM clock pins\
   taken off $clock_port for the tree"
 
+# Move each clock gate to the middle of the registers that it clocks, where
+# a grade asks for it. The placer leaves a gate by its enable logic, and the
+# tree builder then drives the far leaves of a wide group, such as a key
+# lane along the north edge, over one long wire from the gate.
+if {$clock_gates_to_sinks} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {![llength $xs]} {
+      continue
+    }
+    set middle [expr {[llength $xs] / 2}]
+    $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+    incr moved
+  }
+  detailed_placement
+  puts "cts.tcl: $moved clock gates moved to the middle of their registers"
+}
+
 # Build both trees, gated branches balanced against the free ones
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]

@@ -117,6 +117,8 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_max_skew 25
+# A grade may move each clock gate to the middle of the registers it clocks
+set clock_gates_to_sinks 0
 
 # Engine clock trunk
 # The engines' clock pins are fed by a trunk of their own from the clock port,

@@ -38,7 +38,7 @@ GRADE_1200_MAKE = $(MAKE) --no-print-directory \
 	POWER_DESIGN=designs/bru_engine_1200.json POWER_PERIOD_NS=0.833 \
 	POWER_TB=$(ECO_SRC)/tb/bru_engine_tb.sv POWER_RUN_DIR=$(ECO_SRC)
 
-.PHONY: grade-src-1200 signoff-1200 checks-1200 function-1200
+.PHONY: grade-src-1200 signoff-1200 checks-1200 function-1200 handoff-1200
 
 # The patched sources, by the 1.1 rules
 grade-src-1200:
@@ -69,3 +69,8 @@ signoff-1200: grade-src-1200
 	$(GRADE_1200_MAKE) signoff-engine
 	$(GRADE_1200_MAKE) signoff-tile
 	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
+
+# Hand-off folders of both levels, build/handoff/bru_engine_1200 and
+# build/handoff/bru_tile_1200, the tile's with the grade's flat reports
+handoff-1200: grade-src-1200
+	$(GRADE_1200_MAKE) handoff-grade

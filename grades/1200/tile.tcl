@@ -8,3 +8,9 @@ set repair_only_cells {*_ASAP7_75t_SL}
 # Fill of each threshold voltage that the rows may hold
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Clock tree
+# Clock gates stand in the middle of their registers. Each key lane's gate
+# was left by its enable logic at one end of the lane, and its registers at
+# the far end were clocked 55 ps after those of the lane before at FF.
+set clock_gates_to_sinks 1
