@@ -22,8 +22,9 @@ carry power only, and signals use M1 to M7.
 Clocks
 ------
 
-``clk`` is 1.1 GHz, one eighth of the 8.8 Gb/s HBM3E pin rate. ``clk_reg``
-is 200 MHz and asynchronous to it. In shift mode both run at 200 MHz.
+``clk`` is 1.1 GHz, one eighth of the 8.8 Gb/s HBM3E pin rate, or 1.2 GHz in
+the speed grade of release 1.2 (see "Speed grades" below). ``clk_reg`` is 200
+MHz and asynchronous to it. In shift mode both run at 200 MHz.
 
 Resets
 ------
@@ -249,4 +250,41 @@ change in ``eco/metal/`` is the pattern to follow:
    netlist with the patched synthesis. Then run seeded DRC runs with ``make
    drc-draws-metal SEEDS="..."`` until ``make check-drc-windows-metal``
    finds every window that the new wires cross in a passing run.
+
+Speed grades
+------------
+
+Release 1.2 adds a 1.2 GHz grade of the tile for accelerators built with 9.6
+Gb/s HBM3E. It is a separate layout of release 1.1's function, with the
+engine ECO and status bit 3 in its base layers, and it drops into the 1.1 GHz
+tile's place: the same outline, the same pins in the same places (copied
+from the 1.1 GHz tile after the metal change, and compared with it by
+sign-off), the same bump feed points and M9 straps, and the same routes to
+the partners. Take ``build/handoff/bru_tile_1200`` and
+``build/handoff/bru_engine_1200`` for a 1.2 GHz accelerator, and the release
+1.1 folders (``bru_tile_metal_eco`` with ``bru_engine_eco``) for a 1.1 GHz
+one. ``make handoff-1200`` writes the grade's folders, with the same files as
+a release 1.1 level folder, and the grade's flat timing and scan-link reports
+in the tile's folder.
+
+The grades differ as follows:
+
+=============================================== ============================ ============================
+                                                1.1 GHz                      1.2 GHz
+=============================================== ============================ ============================
+``clk`` in mission mode                         0.909 ns                     0.833 ns
+key stream budget outside the tile              0.590 ns                     0.590 ns
+ciphertext and result budget outside the tile   0.410 ns                     0.410 ns
+engine port budget inside the engine            0.582 ns                     0.506 ns
+RAM power, ``fakeram7_256x256`` / other macros  2.0 / 1.0 mW                 2.182 / 1.091 mW
+SLVT                                            none                         setup repair only, at most
+                                                                             28% of each level's cells
+engine power grid, M5 strap pitch               5.4 um                       2.7 um
+=============================================== ============================ ============================
+
+The partners' routes take the same time at either grade, so the port
+budgets stay in picoseconds, and a partner that meets 590 ps and 410 ps for
+the 1.1 GHz tile meets them for the 1.2 GHz tile too. The register port,
+scan, resets and configuration are the same. The measured figures of each
+grade are in the README and the release run records.
 

@@ -54,6 +54,8 @@ set tap_distance 25
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_corner_margin 2.0
+# A grade may copy every signal pin from the layout whose place it takes
+set pins_from ""
 
 # Power grid
 # M5 and M6 feed the spine's rails, M7 lands on the engines' M6 pins, and M8
@@ -144,6 +146,10 @@ set ram_clock_lead 25
 # ports are timed here by the engine's views and flat timing of the engines'
 # own netlists reads a few ps worse.
 set hold_margin 5
+# A grade may repair once more on the extracted routes, to this hold margin
+set post_route_repair 0
+set post_route_hold_margin 3
+set key_input_low_vt 0
 
 # Cells that setup repair alone may choose: freed while repair_timing -setup
 # runs and barred again after it, so that synthesis, the tree, design repair

@@ -5,10 +5,14 @@
 TILE_GRADE_SETTINGS ?=
 TILE_SETTINGS := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS)
 
+# A layout whose pins a grade's tile copies (make TILE_PINS_FROM=DEF); none
+# for the 1.1 GHz product
+TILE_PINS_FROM ?=
+
 TILE_FLOW := $(TILE_SETTINGS) $(addprefix flow/tile/,floorplan.tcl pins.tcl pdn.tcl place.tcl scan_stitch.tcl) \
 	flow/engine/scan_swap.tcl flow/spare_cells.tcl
 TILE_CTS_FLOW := $(TILE_SETTINGS) flow/tile/cts.tcl
-TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl
+TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl flow/tile/route_repair.tcl
 TILE_FINISH_FLOW := $(TILE_SETTINGS) flow/tile/finish.tcl
 
 # The engine's abstract and timing views; another folder with the same files
@@ -20,14 +24,14 @@ TILE_ENGINE_FIGURES := $(foreach corner,ss ff,$(ENGINE_VIEW_DIR)/bru_engine_$(co
 # Abstracts of the tile's RAMs for the GDS, which stay empty cells
 TILE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 
-export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF TILE_GRADE_SETTINGS
+export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF TILE_GRADE_SETTINGS TILE_PINS_FROM
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile finish-tile gds-tile signoff-tile \
 	picture-tile early-tile clean-tile views-tile
 
 # Tile floorplan, pins, power grid and scan swap
 $(TILE_BUILD)/stamps/floorplan: FORCE $(TILE_BUILD)/1_synth/bru_tile.v $(TILE_FLOW) $(TILE_FLOW_SDC) \
-		$(TILE_RAM_LIBS) $(TILE_ENGINE_VIEWS)
+		$(TILE_RAM_LIBS) $(TILE_ENGINE_VIEWS) $(TILE_PINS_FROM)
 	$(call content_stamp,$^,$(DONT_USE) $(THREADS) $(ENGINE_VIEW_DIR))
 
 $(TILE_BUILD)/2_floorplan/bru_tile.odb: $(TILE_BUILD)/stamps/floorplan
@@ -74,6 +78,9 @@ $(TILE_BUILD)/5_route/bru_tile.odb: $(TILE_BUILD)/stamps/route
 	$(call place_and_route,flow/tile/route.tcl,$(@D)/route.log)
 	$(call flow_log_check,$(@D)/route.log)
 	@grep -E "^route\.tcl:" $(@D)/route.log
+	$(call place_and_route,flow/tile/route_repair.tcl,$(@D)/route_repair.log)
+	$(call flow_log_check,$(@D)/route_repair.log)
+	@grep -E "^route_repair\.tcl:" $(@D)/route_repair.log
 	@cat $(@D)/global.figures $(@D)/route.figures
 
 route-tile: $(TILE_BUILD)/5_route/bru_tile.odb

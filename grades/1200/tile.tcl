@@ -14,3 +14,18 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # was left by its enable logic at one end of the lane, and its registers at
 # the far end were clocked 55 ps after those of the lane before at FF.
 set clock_gates_to_sinks 1
+
+# Pins
+# Every signal pin is copied from release 1.1's tile after the metal change,
+# whose place in the accelerator the grade takes
+set pins_from $::env(TILE_PINS_FROM)
+
+# Repair
+# One more repair on the extracted routes pads the key inputs for hold
+# afresh, in finer steps than at global route
+set post_route_repair 1
+
+# The key inputs' buffers and registers take LVT in that repair, whose delay
+# grows less from FF to SS than RVT's, and hold is repaired to 1 ps there
+set key_input_low_vt 1
+set post_route_hold_margin 1
