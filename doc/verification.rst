@@ -163,6 +163,17 @@ Known weaknesses
   tile and flat, at SS and FF, with ``scan_en`` free), and its slack is
   the worst over both corners, not each corner's own.
 
+* In the 1.2 GHz grade, the layout flow times the key stream's inputs with
+  both corners loaded, so their budgets count from one register chosen for
+  both corners, where sign-off takes the register nearest each corner's own
+  mean. The flow reads those paths' setup about 15 ps worse than sign-off,
+  and its last hold repair there is allowed to take setup slack
+  (``flow/tile/route_repair.tcl``); only sign-off's reading counts.
+* The grade's setup repair frees SLVT only in a second pass on paths that
+  still fail. In the grade's layouts the first pass closed every path, so
+  no SLVT cell was placed and the second pass has not run on a final
+  layout.
+
 What sign-off leaves out
 ------------------------
 

@@ -50,7 +50,21 @@ def main():
     parser.add_argument("--report", required=True, help="power/instances.tsv of a sign-off run")
     parser.add_argument("--config", required=True, help="the level's sign-off configuration")
     parser.add_argument("--tolerance-pct", type=float, default=1.0)
+    parser.add_argument("--ram-mw", action="append", default=[], metavar="NAME=MW",
+                        help="a speed grade's own figure for one RAM, in place of the 1.1 GHz one")
     args = parser.parse_args()
+
+    # Take a grade's own figures
+    for entry in args.ram_mw:
+        name, _, value = entry.partition("=")
+        if name not in RAM_MW:
+            print(f"check_ram_power: FAIL --ram-mw names no RAM of the design: {entry}")
+            return 2
+        try:
+            RAM_MW[name] = float(value)
+        except ValueError:
+            print(f"check_ram_power: FAIL --ram-mw gives no number: {entry}")
+            return 2
 
     report = pathlib.Path(args.report)
     if not report.is_file():

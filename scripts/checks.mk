@@ -113,12 +113,15 @@ check-scan-tile: $(CELL_MODELS)
 	@grep -q "^bru_tile_scan_tb: PASS" $(SCAN_BUILD)/tile/shift.log
 
 # RAM power in sign-off's power report of each level
+# The specification's RAM power; a speed grade gives its own (NAME=MW)
+CHECKS_RAM_MW ?=
+
 check-ram-power-engine:
-	python3 scripts/check_ram_power.py --level bru_engine --config $(ENGINE_CONFIG) \
+	python3 scripts/check_ram_power.py --level bru_engine --config $(ENGINE_CONFIG) $(addprefix --ram-mw ,$(CHECKS_RAM_MW)) \
 	  --report $(ENGINE_SIGNOFF_OUT)/power/instances.tsv
 
 check-ram-power-tile:
-	python3 scripts/check_ram_power.py --level bru_tile --config $(TILE_CONFIG) \
+	python3 scripts/check_ram_power.py --level bru_tile --config $(TILE_CONFIG) $(addprefix --ram-mw ,$(CHECKS_RAM_MW)) \
 	  --report $(TILE_SIGNOFF_OUT)/power/instances.tsv
 
 # Release 1.1 layouts against their run record's checksums. Sign-off's record

@@ -35,8 +35,8 @@ GRADE_1200_MAKE = $(MAKE) --no-print-directory \
 	TILE_INTERFACE=$(METAL_SRC)/doc/interface.rst TILE_PINS_FROM=$(METAL_TILE_BUILD)/6_final/bru_tile.def \
 	CHECKS_BUILD=$(BUILD)/checks_1200 \
 	PORT_REGISTERS_TILE_OUT=$(GRADE_1200_TILE_SIGNOFF) PORT_REGISTERS_ENGINE_VIEWS=$(GRADE_1200_ENGINE_BUILD)/views \
-	POWER_DESIGN=designs/bru_engine_1200.json POWER_PERIOD_NS=0.833 \
-	POWER_TB=$(ECO_SRC)/tb/bru_engine_tb.sv POWER_RUN_DIR=$(ECO_SRC)
+	POWER_DESIGN=designs/bru_engine_1200.json POWER_PERIOD_NS=0.833 POWER_TB=$(ECO_SRC)/tb/bru_engine_tb.sv \
+	CHECKS_RAM_MW="fakeram7_256x256=2.182 fakeram7_256x32=1.091 fakeram_256x128=1.091 fakeregfile_128x64=1.091"
 
 .PHONY: grade-src-1200 signoff-1200 checks-1200 function-1200 handoff-1200
 
