@@ -20,6 +20,12 @@ PNR_SKEW_OPTION := -max_skew
 # OpenROAD's has no such option and pads none.
 PNR_HOLD_MISSED_ONLY := -hold_missed_only
 
+# The router's repair sizes every cell together before detailed routing,
+# most of them on paths that met. Where a repair may change only the cells of
+# failing paths, as a grade's SLVT pass, this option holds it to them; the
+# flow passes it to that repair alone.
+PNR_FEW_CELLS := -few_cells
+
 # The router's repair also buffers nets into and over hardened blocks against
 # crosstalk, which no limit asks for: at the tile's global route that took
 # 6,280 buffers and 160 ps of setup. The tile's stages turn it off with this
