@@ -249,7 +249,8 @@ proc report_stage_figures {out stage} {
 }
 
 # Setup repair. Cells reserved for it join only in a second pass, which
-# takes on the paths that still fail after the first.
+# changes the cells of the paths that still fail after the first and no
+# others.
 proc repair_setup {args} {
   global repair_only_cells
   repair_timing -setup {*}$args
@@ -257,7 +258,7 @@ proc repair_setup {args} {
     return
   }
   unset_dont_use $repair_only_cells
-  repair_timing -setup {*}$args
+  repair_timing -setup {*}$args {*}$::env(PNR_FEW_CELLS)
   set_dont_use $repair_only_cells
 }
 
