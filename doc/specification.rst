@@ -653,10 +653,9 @@ counted apart from the function's cells.
 
 The fanout limit is derived under Targets above from the transition limit of
 BUFx2 at SS (44.5 fF) and a load of 0.94 fF. Neither figure depends on the
-clock period, so at 0.833 ns the derivation gives the same 47 loads. The load
-per net will be measured again on the grade's routed layouts, at SS with each
-level's extracted parasitics over the nets of 8 or more loads, and the limit
-follows from that figure in the same way.
+clock period, so at 0.833 ns the derivation gives the same 47 loads, and the
+grade's sign-off configurations set that limit. The load per net was not
+measured again on the grade's layouts.
 
 The tile keeps 0.300 ns outside the engine on each side, because its wires
 and port registers there are those of the 1.1 GHz tile. The engine has the
@@ -669,6 +668,16 @@ therefore keeps the key, ciphertext and result port registers on the main
 clock tree, placed beside their pins and clocked within a few picoseconds of
 the mean. A clock of their own with a short insertion delay would break that
 bound.
+
+The grade's layouts follow release 1.1's floorplans, with these
+differences. The engine's M5 straps stand at half the pitch (2.7 um), which
+halves its static drop, and its hold repair aims 16 ps past the
+uncertainty. The tile copies every signal pin from release 1.1's tile after
+the metal change, and moves each clock gate to the middle of its registers
+before the tree is built. After routing, the tile's key inputs are padded
+for hold once more on the extracted routes, with LVT buffers and capture
+registers, whose delay grows less from FF to SS, because the key input's
+216 ps leave no room for a whole RVT buffer too many or too few.
 
 The grade's sign-off configurations, constraints
 (``constraints/bru_engine_1200*.sdc`` and ``constraints/bru_tile_1200*.sdc``)
