@@ -110,6 +110,28 @@ as well (3,415 SLVT cells, 11.0% of the tile's, in the first record build).
 It is now held to the cells of failing paths, and the tile keeps 3 SLVT
 cells. The engine's layout was unchanged by this (same DEF).
 
+Release 1.1 unchanged
+---------------------
+
+The flow scripts that both grades share now read a grade's settings,
+threshold voltages, pins and configuration only when make names them. After
+those changes, the 1.1 engine and tile were rebuilt into a scratch build
+folder with four threads (``make BUILD=... gds-engine gds-tile``), and their
+DEF and GDS equalled release 1.1's byte for byte. ``make
+check-layout-sums-1.1`` compares the five 1.1 layouts' DEF and GDS with the
+sums typed from the release 1.1 record (``runs/release-1.1-layouts.sha256``),
+and ``make test-layout-sums-1.1`` showed it failing on a copy of the tile DEF
+with one byte changed::
+
+    check_layout_sums: FAIL build/checks/layout_sums_bad/bru_tile.def: 4ee45748...e82ba, listed e5e0742a...fdee5cb
+    check_layout_sums: files listed 10, failed 1
+    test-layout-sums-1.1: PASS the DEF with one byte changed fails
+
+``make check-grade-bench`` (in CI) found both grade design files' bench
+entries equal to the locked ``bru_engine_eco`` and ``bru_tile_metal_eco``
+ones, and ``make test-grade-bench`` showed it failing on a copy without the
+run ``+test=regs``.
+
 Sign-off
 --------
 

@@ -65,7 +65,7 @@ checks-1200: grade-src-1200
 # its engine's), and the project's own checks on them. The tile's frozen
 # comparison reads the 1.1 metal change's final layout.
 signoff-1200: grade-src-1200
-	$(MAKE) --no-print-directory $(METAL_TILE_BUILD)/6_final/bru_tile.def
+	$(MAKE) --no-print-directory $(METAL_TILE_BUILD)/6_final/bru_tile.odb
 	$(GRADE_1200_MAKE) signoff-engine
 	$(GRADE_1200_MAKE) signoff-tile
 	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
@@ -74,3 +74,13 @@ signoff-1200: grade-src-1200
 # build/handoff/bru_tile_1200, the tile's with the grade's flat reports
 handoff-1200: grade-src-1200
 	$(GRADE_1200_MAKE) handoff-grade
+
+# Picture of the grade's routed tile, which the README shows
+.PHONY: picture-1200 grade-picture
+grade-picture:
+	@mkdir -p doc/images
+	PICTURE_DEF=$(TILE_BUILD)/6_final/bru_tile.def PICTURE_OUT=doc/images/bru_tile_1200_routed.png PICTURE_RESOLUTION=0.75 \
+	  $(call picture,flow/tile/picture.tcl,$(TILE_BUILD)/6_final/picture.log)
+
+picture-1200: grade-src-1200
+	$(GRADE_1200_MAKE) grade-picture
