@@ -169,17 +169,18 @@ Known weaknesses
   mean. The flow reads those paths' setup about 15 ps worse than sign-off,
   and its last hold repair there is allowed to take setup slack
   (``flow/tile/route_repair.tcl``); only sign-off's reading counts.
-* The grade's setup repair frees SLVT only in a second pass on paths that
-  still fail. In the grade's layouts the first pass closed every path, so
-  no SLVT cell was placed and the second pass has not run on a final
-  layout.
+* The grade's setup repair frees SLVT only in a second pass, held to the
+  cells of paths that still fail. In the grade's engine the first pass
+  closed every path, so it holds no SLVT cell; the tile holds 3.
 
 What sign-off leaves out
 ------------------------
 
 The sign-off runs of ``runs/2026-12-26-release-1.1.rst`` passed with these
 notes, each a part of the design that the sign-off command did not judge,
-or judged only in part. None is checked in full by another run.
+or judged only in part, and the release 1.2 run's seven sign-offs
+(``runs/2026-12-26-release-1.2.rst``) with the same notes. None is checked
+in full by another run.
 
 * DRC runs the deck on a sample of windows: 36 of the engine's 132 and 207
   of the tile's 1,035 in each draw. The release run made one draw on each

@@ -49,3 +49,5 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-26,bru_tile_metal_eco,drc draws,runs/2026-12-26-release-1.1.rst,,,,,0,
 2026-12-26,bru_engine_1200,record signoff,runs/2026-12-26-grade-1200.rst,19.0,0.0,13.8,0,0,3274.0
 2026-12-26,bru_tile_1200,record signoff,runs/2026-12-26-grade-1200.rst,13.4,0.0,1.4,0,0,4815.3
+2026-12-26,bru_engine_1200,release signoff,runs/2026-12-26-release-1.2.rst,19.0,0.0,13.8,0,0,3274.0
+2026-12-26,bru_tile_1200,release signoff,runs/2026-12-26-release-1.2.rst,13.4,0.0,1.4,0,0,4815.3
