@@ -15,6 +15,11 @@ ROUTE_THREADS ?= $(THREADS)
 # clock tree stage adds this option with the bound from its settings
 PNR_SKEW_OPTION := -max_skew
 
+# The router prices the power of a test in placement and repair when a stage
+# names a dump of the block's ports in that test, which OpenROAD can't; the
+# stages' constraint reading adds this command with the dump and its scope
+PNR_POWER_TEST := set_power_test -input_vcd
+
 # Hold repair in the engine ECO pads no end that already meets its margin.
 # The router's repair otherwise pads such ends against coupling, where
 # OpenROAD's has no such option and pads none.
