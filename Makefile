@@ -60,6 +60,11 @@ TILE_SDC := constraints/bru_tile.sdc
 TILE_SHIFT_SDC := constraints/bru_tile_shift.sdc
 TILE_FLOW_SDC := constraints/bru_tile_flow.sdc
 
+# Files that a build's own settings read in every layout stage, such as a
+# dump of the ports in a power test; none for the 1.1 GHz product
+ENGINE_STAGE_INPUTS ?=
+TILE_STAGE_INPUTS ?=
+
 # A speed grade's own engine settings, which flow/engine/settings.tcl reads
 # last (make ENGINE_GRADE_SETTINGS=FILE); none for the 1.1 GHz product
 ENGINE_GRADE_SETTINGS ?=
@@ -68,7 +73,7 @@ ENGINE_SETTINGS := flow/engine/settings.tcl $(ENGINE_GRADE_SETTINGS)
 ENGINE_FLOORPLAN_FLOW := $(ENGINE_SETTINGS) $(addprefix flow/engine/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 ENGINE_PLACE_FLOW := $(ENGINE_SETTINGS) $(addprefix flow/engine/,place.tcl scan_stitch.tcl) flow/spare_cells.tcl
 ENGINE_CTS_FLOW := $(ENGINE_SETTINGS) flow/engine/cts.tcl
-ENGINE_ROUTE_FLOW := $(ENGINE_SETTINGS) flow/engine/route.tcl
+ENGINE_ROUTE_FLOW := $(ENGINE_SETTINGS) flow/engine/route.tcl flow/engine/recover.tcl flow/power_recovery.tcl
 ENGINE_FINISH_FLOW := $(ENGINE_SETTINGS) flow/engine/finish.tcl
 
 # Layouts of the kit's cells and abstracts of the engine's RAMs for the GDS;
@@ -77,7 +82,7 @@ CELL_GDS := $(foreach vt,$(call vt_short,$(CELL_VTS)),$(PLATFORM_DIR)/gds/asap7s
 ENGINE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS ROUTE_THREADS PNR_SKEW_OPTION PNR_FEW_CELLS ENGINE_GRADE_SETTINGS
+export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS ROUTE_THREADS PNR_SKEW_OPTION PNR_FEW_CELLS PNR_POWER_TEST ENGINE_GRADE_SETTINGS
 export SLOW_CELL_LIBS FAST_CELL_LIBS TECH_LEF CELL_LEFS DONT_USE
 
 .PHONY: all synth-engine floorplan-engine place-engine cts-engine route-engine finish-engine \
@@ -121,7 +126,7 @@ $(ENGINE_BUILD)/1_synth/bru_engine.v: $(ENGINE_BUILD)/stamps/synth
 synth-engine: $(ENGINE_BUILD)/1_synth/bru_engine.v
 
 # Engine floorplan, pins, power grid and scan swap
-$(ENGINE_BUILD)/stamps/floorplan: FORCE $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_FLOORPLAN_FLOW) $(ENGINE_FLOW_SDC) $(ENGINE_RAM_LIBS)
+$(ENGINE_BUILD)/stamps/floorplan: FORCE $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_FLOORPLAN_FLOW) $(ENGINE_FLOW_SDC) $(ENGINE_RAM_LIBS) $(ENGINE_STAGE_INPUTS)
 	$(call content_stamp,$^,$(DONT_USE) $(FAST_CELL_LIBS) $(THREADS) $(PNR_VERSION))
 
 $(ENGINE_BUILD)/2_floorplan/bru_engine.odb: $(ENGINE_BUILD)/stamps/floorplan
@@ -132,7 +137,7 @@ $(ENGINE_BUILD)/2_floorplan/bru_engine.odb: $(ENGINE_BUILD)/stamps/floorplan
 floorplan-engine: $(ENGINE_BUILD)/2_floorplan/bru_engine.odb check-floorplan-engine
 
 # Engine placement, scan stitch and repair
-$(ENGINE_BUILD)/stamps/place: FORCE $(ENGINE_BUILD)/2_floorplan/bru_engine.odb $(ENGINE_PLACE_FLOW) $(ENGINE_FLOW_SDC)
+$(ENGINE_BUILD)/stamps/place: FORCE $(ENGINE_BUILD)/2_floorplan/bru_engine.odb $(ENGINE_PLACE_FLOW) $(ENGINE_FLOW_SDC) $(ENGINE_STAGE_INPUTS)
 	$(call content_stamp,$(ENGINE_BUILD)/2_floorplan/bru_engine.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(PNR_VERSION))
 
 $(ENGINE_BUILD)/3_place/bru_engine.odb: $(ENGINE_BUILD)/stamps/place
@@ -147,7 +152,7 @@ place-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
 	  --utilization $(ENGINE_UTILIZATION) --chains $(ENGINE_BUILD)/3_place/bru_engine.v --spares placed
 
 # Engine clock tree and its repair
-$(ENGINE_BUILD)/stamps/cts: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_CTS_FLOW) $(ENGINE_FLOW_SDC)
+$(ENGINE_BUILD)/stamps/cts: FORCE $(ENGINE_BUILD)/3_place/bru_engine.odb $(ENGINE_CTS_FLOW) $(ENGINE_FLOW_SDC) $(ENGINE_STAGE_INPUTS)
 	$(call content_stamp,$(ENGINE_BUILD)/3_place/bru_engine.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(PNR_VERSION))
 
 $(ENGINE_BUILD)/4_cts/bru_engine.odb: $(ENGINE_BUILD)/stamps/cts
@@ -160,7 +165,7 @@ $(ENGINE_BUILD)/4_cts/bru_engine.odb: $(ENGINE_BUILD)/stamps/cts
 cts-engine: $(ENGINE_BUILD)/4_cts/bru_engine.odb
 
 # Engine global and detailed routing, fill and repair on the global routes
-$(ENGINE_BUILD)/stamps/route: FORCE $(ENGINE_BUILD)/4_cts/bru_engine.odb $(ENGINE_ROUTE_FLOW) $(ENGINE_FLOW_SDC)
+$(ENGINE_BUILD)/stamps/route: FORCE $(ENGINE_BUILD)/4_cts/bru_engine.odb $(ENGINE_ROUTE_FLOW) $(ENGINE_FLOW_SDC) $(ENGINE_STAGE_INPUTS)
 	$(call content_stamp,$(ENGINE_BUILD)/4_cts/bru_engine.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(ROUTE_THREADS) $(PNR_VERSION))
 
 $(ENGINE_BUILD)/5_route/bru_engine.odb: $(ENGINE_BUILD)/stamps/route
@@ -168,6 +173,9 @@ $(ENGINE_BUILD)/5_route/bru_engine.odb: $(ENGINE_BUILD)/stamps/route
 	$(call place_and_route,flow/engine/route.tcl,$(@D)/route.log)
 	$(call flow_log_check,$(@D)/route.log)
 	@grep -E "^route\.tcl:" $(@D)/route.log
+	$(call place_and_route,flow/engine/recover.tcl,$(@D)/recover.log)
+	$(call flow_log_check,$(@D)/recover.log)
+	@grep -E "^recover\.tcl:" $(@D)/recover.log
 	@cat $(@D)/global.figures $(@D)/route.figures
 
 route-engine: $(ENGINE_BUILD)/5_route/bru_engine.odb
@@ -323,7 +331,7 @@ ci-checks: check-slvt-engine check-step-loop check-x-engine check-x-tile check-x
 
 # Everything of the above that a landing must pass; the own checks run in a
 # second make, which finds the netlists that the flow has just written
-ci: test model-check function-engine function-tile function-metal function-1200 ci-flow early-engine early-tile-synth
+ci: test model-check function-engine function-tile function-metal function-1200 function-lp ci-flow early-engine early-tile-synth
 	$(MAKE) ci-checks
 
 # Reference model self-checks and the engine's unit benches
@@ -352,6 +360,9 @@ include scripts/checks.mk
 
 # The 1.2 GHz speed grade
 -include grades/1200/grade.mk
+
+# The low-power build at 1.1 GHz (release 1.3)
+-include lowpower/lowpower.mk
 
 # Both levels from RTL to GDS and through the ECO, their whole sign-off in
 # turn (a tile's run needs its engine's), and the project's own checks on the

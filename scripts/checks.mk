@@ -156,25 +156,30 @@ test-layout-sums-1.1: | $(BUILD)
 # Bench entries of the 1.2 GHz grade's design files against the locked
 # design files of the layouts that the grade starts from
 GRADE_BENCH_PAIRS := --pair designs/bru_engine_1200.json designs/bru_engine_eco.json \
-	--pair designs/bru_tile_1200.json designs/bru_tile_metal_eco.json
+	--pair designs/bru_tile_1200.json designs/bru_tile_metal_eco.json \
+	--pair designs/bru_engine_lp.json designs/bru_engine_eco.json \
+	--pair designs/bru_tile_lp.json designs/bru_tile_metal_eco.json
 GRADE_BENCH_BAD := $(CHECKS_BUILD)/grade_bench_bad
-GRADE_BENCH_DROP_RUN := import json; design = json.load(open("designs/bru_tile_1200.json")); \
-	design["bench"]["plusargs"].pop(); json.dump(design, open("$(GRADE_BENCH_BAD)/bru_tile_1200.json", "w"), indent=2)
+grade_bench_drop_run = import json; design = json.load(open("designs/$(1).json")); \
+	design["bench"]["plusargs"].pop(); json.dump(design, open("$(GRADE_BENCH_BAD)/$(1).json", "w"), indent=2)
 
 check-grade-bench:
 	python3 scripts/check_grade_bench.py $(GRADE_BENCH_PAIRS)
 
-# The check on a copy of the tile grade's design file without its last run
+# The check on copies of the tile grade's and the low-power tile's design
+# files, each without its last run
 test-grade-bench: | $(BUILD)
 	@rm -rf $(GRADE_BENCH_BAD) && mkdir -p $(GRADE_BENCH_BAD)
-	@python3 -c '$(GRADE_BENCH_DROP_RUN)'
-	@if python3 scripts/check_grade_bench.py --pair $(GRADE_BENCH_BAD)/bru_tile_1200.json designs/bru_tile_metal_eco.json \
-	  > $(GRADE_BENCH_BAD)/check.log; then \
-	  cat $(GRADE_BENCH_BAD)/check.log; echo "test-grade-bench: FAIL the copy without a run passed"; exit 1; fi
-	@cat $(GRADE_BENCH_BAD)/check.log
-	@grep -q "^check_grade_bench: FAIL $(GRADE_BENCH_BAD)/bru_tile_1200.json plusargs: " $(GRADE_BENCH_BAD)/check.log \
-	  || { echo "test-grade-bench: FAIL the check did not name plusargs"; exit 1; }
-	@echo "test-grade-bench: PASS the copy without a run fails on plusargs"
+	@for design in bru_tile_1200 bru_tile_lp; do \
+	  python3 -c '$(call grade_bench_drop_run,'"$$design"')' || exit 1; \
+	  if python3 scripts/check_grade_bench.py --pair $(GRADE_BENCH_BAD)/$$design.json designs/bru_tile_metal_eco.json \
+	    > $(GRADE_BENCH_BAD)/$$design.log; then \
+	    cat $(GRADE_BENCH_BAD)/$$design.log; echo "test-grade-bench: FAIL the copy of $$design without a run passed"; exit 1; fi; \
+	  cat $(GRADE_BENCH_BAD)/$$design.log; \
+	  grep -q "^check_grade_bench: FAIL $(GRADE_BENCH_BAD)/$$design.json plusargs: " $(GRADE_BENCH_BAD)/$$design.log \
+	    || { echo "test-grade-bench: FAIL the check did not name plusargs for $$design"; exit 1; }; \
+	  echo "test-grade-bench: PASS the copy of $$design without a run fails on plusargs"; \
+	done
 
 # Floorplan targets of the tile's final layout, before and after the engine
 # ECO: outline, engine places and channels, RAM rows and pin edges, halos,
@@ -466,7 +471,7 @@ port-registers: $(TILE_RAM_LIBS)
 test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing test-floorplan-tile test-power-engine
 
 test-check-scripts:
-	python3 -m unittest -v tests.test_own_checks
+	python3 -m unittest -v tests.test_own_checks tests.test_power_split
 
 # The same loop measurement from the first inverse beat instead of the last
 test-step-loop: $(LOOP_BENCH)
@@ -563,3 +568,35 @@ test-power-engine: | $(BUILD)
 	  if [ "$$failed" -ne "$$runs" ]; then cat $(POWER_BUILD)/bad/check.log; \
 	    echo "test-power-engine: FAIL $$failed of $$runs runs failed on a read while busy is 0"; exit 1; fi; \
 	  echo "test-power-engine: PASS all $$runs runs failed on the bad RTL with a read while busy is 0"
+
+# Power of each class of cell in a sign-off power report: clock buffers and
+# gates, flip-flops, hold buffers by group, the multipliers and modular
+# reductions and the rest of the data path, largest first, against release
+# 1.1's split where that is at hand
+POWER_SPLIT = python3 scripts/power_split.py
+POWER_SPLIT_BEFORE := $(BUILD)/power_split_1.1
+ENGINE_DATAPATH := ^u_(even|odd)\.u_mul\.
+TILE_DATAPATH := ^u_spine_adder\.(west|east)[01]_q\[|^u_spine_adder\.sum[01]\[|^u_acc\.sum_q\[|^u_decompose\.difference_q\[
+power_split_args = --report $(1)/report.json --instances $(1)/power/instances.tsv --netlist $(1)/layout/final.v \
+	--label $(2) --out $(3)
+
+.PHONY: power-split-1.1 power-split-engine power-split-tile
+
+power-split-1.1:
+	@mkdir -p $(POWER_SPLIT_BEFORE)
+	$(POWER_SPLIT) $(call power_split_args,$(BUILD)/signoff/bru_engine_eco,bru_engine_eco,$(POWER_SPLIT_BEFORE)/bru_engine_eco.tsv) \
+	  --clock-port clk --datapath-pattern '$(ENGINE_DATAPATH)'
+	$(POWER_SPLIT) $(call power_split_args,$(BUILD)/signoff/bru_tile_metal_eco,bru_tile_metal_eco,$(POWER_SPLIT_BEFORE)/bru_tile_metal_eco.tsv) \
+	  --clock-port clk --clock-port clk_reg --datapath-pattern '$(TILE_DATAPATH)'
+
+power-split-engine:
+	@mkdir -p $(CHECKS_BUILD)/power_split
+	$(POWER_SPLIT) $(call power_split_args,$(ENGINE_SIGNOFF_OUT),$(ENGINE_NAME),$(CHECKS_BUILD)/power_split/$(ENGINE_NAME).tsv) \
+	  --clock-port clk --datapath-pattern '$(ENGINE_DATAPATH)' \
+	  $(if $(wildcard $(POWER_SPLIT_BEFORE)/bru_engine_eco.tsv),--compare $(POWER_SPLIT_BEFORE)/bru_engine_eco.tsv)
+
+power-split-tile:
+	@mkdir -p $(CHECKS_BUILD)/power_split
+	$(POWER_SPLIT) $(call power_split_args,$(TILE_SIGNOFF_OUT),$(TILE_NAME),$(CHECKS_BUILD)/power_split/$(TILE_NAME).tsv) \
+	  --clock-port clk --clock-port clk_reg --datapath-pattern '$(TILE_DATAPATH)' \
+	  $(if $(wildcard $(POWER_SPLIT_BEFORE)/bru_tile_metal_eco.tsv),--compare $(POWER_SPLIT_BEFORE)/bru_tile_metal_eco.tsv)

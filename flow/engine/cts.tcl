@@ -27,6 +27,9 @@ puts "cts.tcl: [llength $ram_clock_pins] RAM clock pins taken off $clock_port fo
 # Build the tree, gated branches balanced against the free ones
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+if {$clock_leaf_buffer ne ""} {
+  lappend tree_options -sink_clustering_buffer $clock_leaf_buffer
+}
 if {$::env(PNR_SKEW_OPTION) ne ""} {
   lappend tree_options $::env(PNR_SKEW_OPTION) $clock_max_skew
 }

@@ -94,6 +94,10 @@ set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_max_skew 25
 
+# Cell that drives each cluster of sinks; none named leaves the choice to the
+# tree builder
+set clock_leaf_buffer ""
+
 # RAM clocks
 # Each RAM is clocked up to 25 ps ahead of the registers' mean at the fast
 # corner, as far as the tree's root allows, because its inputs need 50 ps of
@@ -106,6 +110,17 @@ set ram_clock_lead 25
 # Hold is repaired 10 ps past the constraints' 8 ps of uncertainty, because
 # hold inside the block reads 4 to 6 ps worse in flat timing of the tile.
 set hold_margin 10
+
+# Power recovery on the routed database, for a low-power build alone: setup
+# slack above the margin goes to smaller cells of the same threshold voltage
+set power_recovery 0
+set power_recovery_percent 100
+set power_recovery_setup_margin 15
+
+# A dump of the block's ports in a power test, by which placement and repair
+# price power, and the block's scope in it; none for the 1.1 GHz product
+set power_test_vcd ""
+set power_test_scope ""
 
 # Cells that setup repair alone may choose: freed while repair_timing -setup
 # runs and barred again after it, so that synthesis, the tree, design repair
@@ -156,11 +171,14 @@ proc read_lefs {} {
 # the tree routes on, because the platform's clock value has nearly three
 # times M5's resistance.
 proc read_constraints {} {
-  global platform_dir flow_sdc dont_use clock_wire_layer
+  global platform_dir flow_sdc dont_use clock_wire_layer power_test_vcd power_test_scope
   read_sdc $flow_sdc
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
+  if {$power_test_vcd ne ""} {
+    {*}$::env(PNR_POWER_TEST) $power_test_vcd -scope $power_test_scope
+  }
 }
 
 # Refuse a supply pin that is on no net or on another supply's net

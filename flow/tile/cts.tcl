@@ -72,6 +72,9 @@ if {$clock_gates_to_sinks} {
 # Build both trees, gated branches balanced against the free ones
 set tree_options [list -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter]
+if {$clock_leaf_buffer ne ""} {
+  lappend tree_options -sink_clustering_buffer $clock_leaf_buffer
+}
 if {$::env(PNR_SKEW_OPTION) ne ""} {
   lappend tree_options $::env(PNR_SKEW_OPTION) $clock_max_skew
 }

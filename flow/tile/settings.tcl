@@ -119,6 +119,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_R
 set clock_cluster_size 20
 set clock_cluster_diameter 30
 set clock_max_skew 25
+
+# Cell that drives each cluster of sinks; none named leaves the choice to the
+# tree builder
+set clock_leaf_buffer ""
 # A grade may move each clock gate to the middle of the registers it clocks
 set clock_gates_to_sinks 0
 
@@ -146,6 +150,17 @@ set ram_clock_lead 25
 # ports are timed here by the engine's views and flat timing of the engines'
 # own netlists reads a few ps worse.
 set hold_margin 5
+
+# Power recovery on the routed database, for a low-power build alone: setup
+# slack above the margin goes to smaller cells of the same threshold voltage
+set power_recovery 0
+set power_recovery_percent 100
+set power_recovery_setup_margin 15
+
+# A dump of the block's ports in a power test, by which placement and repair
+# price power, and the block's scope in it; none for the 1.1 GHz product
+set power_test_vcd ""
+set power_test_scope ""
 # A grade may repair once more on the extracted routes, to this hold margin
 set post_route_repair 0
 set post_route_hold_margin 3
@@ -199,11 +214,14 @@ proc read_lefs {} {
 
 # Set the wire values and the constraints that every stage times against
 proc read_constraints {} {
-  global platform_dir flow_sdc dont_use clock_wire_layer
+  global platform_dir flow_sdc dont_use clock_wire_layer power_test_vcd power_test_scope
   read_sdc $flow_sdc
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
+  if {$power_test_vcd ne ""} {
+    {*}$::env(PNR_POWER_TEST) $power_test_vcd -scope $power_test_scope
+  }
 }
 
 # Refuse a supply pin that is on no net or on another supply's net

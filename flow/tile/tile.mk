@@ -12,7 +12,7 @@ TILE_PINS_FROM ?=
 TILE_FLOW := $(TILE_SETTINGS) $(addprefix flow/tile/,floorplan.tcl pins.tcl pdn.tcl place.tcl scan_stitch.tcl) \
 	flow/engine/scan_swap.tcl flow/spare_cells.tcl
 TILE_CTS_FLOW := $(TILE_SETTINGS) flow/tile/cts.tcl
-TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl flow/tile/route_repair.tcl
+TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl flow/tile/route_repair.tcl flow/tile/recover.tcl flow/power_recovery.tcl
 TILE_FINISH_FLOW := $(TILE_SETTINGS) flow/tile/finish.tcl
 
 # The engine's abstract and timing views; another folder with the same files
@@ -30,7 +30,7 @@ export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF TILE_GRADE_SET
 	picture-tile early-tile clean-tile views-tile
 
 # Tile floorplan, pins, power grid and scan swap
-$(TILE_BUILD)/stamps/floorplan: FORCE $(TILE_BUILD)/1_synth/bru_tile.v $(TILE_FLOW) $(TILE_FLOW_SDC) \
+$(TILE_BUILD)/stamps/floorplan: FORCE $(TILE_BUILD)/1_synth/bru_tile.v $(TILE_FLOW) $(TILE_FLOW_SDC) $(TILE_STAGE_INPUTS) \
 		$(TILE_RAM_LIBS) $(TILE_ENGINE_VIEWS) $(TILE_PINS_FROM)
 	$(call content_stamp,$^,$(DONT_USE) $(THREADS) $(ENGINE_VIEW_DIR))
 
@@ -43,7 +43,7 @@ $(TILE_BUILD)/2_floorplan/bru_tile.odb: $(TILE_BUILD)/stamps/floorplan
 floorplan-tile: $(TILE_BUILD)/2_floorplan/bru_tile.odb
 
 # Tile placement, scan stitch and repair
-$(TILE_BUILD)/stamps/place: FORCE $(TILE_BUILD)/2_floorplan/bru_tile.odb $(TILE_FLOW) $(TILE_FLOW_SDC)
+$(TILE_BUILD)/stamps/place: FORCE $(TILE_BUILD)/2_floorplan/bru_tile.odb $(TILE_FLOW) $(TILE_FLOW_SDC) $(TILE_STAGE_INPUTS)
 	$(call content_stamp,$^,$(DONT_USE) $(THREADS))
 
 $(TILE_BUILD)/3_place/bru_tile.odb: $(TILE_BUILD)/stamps/place
@@ -56,7 +56,7 @@ $(TILE_BUILD)/3_place/bru_tile.odb: $(TILE_BUILD)/stamps/place
 place-tile: $(TILE_BUILD)/3_place/bru_tile.odb
 
 # Tile clock trees, the engines' clock trunk and repair
-$(TILE_BUILD)/stamps/cts: FORCE $(TILE_BUILD)/3_place/bru_tile.odb $(TILE_CTS_FLOW) $(TILE_FLOW_SDC) \
+$(TILE_BUILD)/stamps/cts: FORCE $(TILE_BUILD)/3_place/bru_tile.odb $(TILE_CTS_FLOW) $(TILE_FLOW_SDC) $(TILE_STAGE_INPUTS) \
 		$(TILE_ENGINE_VIEWS) $(TILE_ENGINE_FIGURES)
 	$(call content_stamp,$(TILE_BUILD)/3_place/bru_tile.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(PNR_VERSION) $(ENGINE_VIEW_DIR))
 
@@ -70,7 +70,7 @@ $(TILE_BUILD)/4_cts/bru_tile.odb: $(TILE_BUILD)/stamps/cts
 cts-tile: $(TILE_BUILD)/4_cts/bru_tile.odb
 
 # Tile global and detailed routing, fill and repair on the global routes
-$(TILE_BUILD)/stamps/route: FORCE $(TILE_BUILD)/4_cts/bru_tile.odb $(TILE_ROUTE_FLOW) $(TILE_FLOW_SDC)
+$(TILE_BUILD)/stamps/route: FORCE $(TILE_BUILD)/4_cts/bru_tile.odb $(TILE_ROUTE_FLOW) $(TILE_FLOW_SDC) $(TILE_STAGE_INPUTS)
 	$(call content_stamp,$(TILE_BUILD)/4_cts/bru_tile.def $(filter-out %.odb,$^),$(DONT_USE) $(THREADS) $(ROUTE_THREADS) $(PNR_VERSION))
 
 $(TILE_BUILD)/5_route/bru_tile.odb: $(TILE_BUILD)/stamps/route
@@ -81,6 +81,9 @@ $(TILE_BUILD)/5_route/bru_tile.odb: $(TILE_BUILD)/stamps/route
 	$(call place_and_route,flow/tile/route_repair.tcl,$(@D)/route_repair.log)
 	$(call flow_log_check,$(@D)/route_repair.log)
 	@grep -E "^route_repair\.tcl:" $(@D)/route_repair.log
+	$(call place_and_route,flow/tile/recover.tcl,$(@D)/recover.log)
+	$(call flow_log_check,$(@D)/recover.log)
+	@grep -E "^recover\.tcl:" $(@D)/recover.log
 	@cat $(@D)/global.figures $(@D)/route.figures
 
 route-tile: $(TILE_BUILD)/5_route/bru_tile.odb
