@@ -20,6 +20,10 @@ PNR_SKEW_OPTION := -max_skew
 # stages' constraint reading adds this command with the dump and its scope
 PNR_POWER_TEST := set_power_test -input_vcd
 
+# Where a build sets a price for that power against area, the same reading
+# gives it by this command of the router's
+PNR_POWER_PRICE := set_opt_config -area_per_power
+
 # Hold repair in the engine ECO pads no end that already meets its margin.
 # The router's repair otherwise pads such ends against coupling, where
 # OpenROAD's has no such option and pads none.
