@@ -69,7 +69,13 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 set cells_before [llength [$block getInsts]]
+if {[llength $power_recovery_cells]} {
+  unset_dont_use $power_recovery_cells
+}
 repair_timing -recover_power $power_recovery_percent -skip_vt_swap -setup_margin $power_recovery_setup_margin
+if {[llength $power_recovery_cells]} {
+  set_dont_use $power_recovery_cells
+}
 repair_timing -hold -hold_margin $hold_margin {*}$::env(PNR_HOLD_MISSED_ONLY)
 set resized 0
 set removed 0

@@ -116,11 +116,17 @@ set hold_margin 10
 set power_recovery 0
 set power_recovery_percent 100
 set power_recovery_setup_margin 15
+# Cells that the recovery alone may choose, barred everywhere else
+set power_recovery_cells {}
 
 # A dump of the block's ports in a power test, by which placement and repair
 # price power, and the block's scope in it; none for the 1.1 GHz product
 set power_test_vcd ""
 set power_test_scope ""
+
+# Area that placement and repair give for one percent of the test's power, in
+# percent; none keeps the router's own price of one for one
+set power_test_price ""
 
 # Cells that setup repair alone may choose: freed while repair_timing -setup
 # runs and barred again after it, so that synthesis, the tree, design repair
@@ -171,13 +177,16 @@ proc read_lefs {} {
 # the tree routes on, because the platform's clock value has nearly three
 # times M5's resistance.
 proc read_constraints {} {
-  global platform_dir flow_sdc dont_use clock_wire_layer power_test_vcd power_test_scope
+  global platform_dir flow_sdc dont_use clock_wire_layer power_test_vcd power_test_scope power_test_price
   read_sdc $flow_sdc
   source $platform_dir/setRC.tcl
   set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
   if {$power_test_vcd ne ""} {
     {*}$::env(PNR_POWER_TEST) $power_test_vcd -scope $power_test_scope
+    if {$power_test_price ne ""} {
+      {*}$::env(PNR_POWER_PRICE) $power_test_price
+    }
   }
 }
 
