@@ -124,34 +124,46 @@ check-ram-power-tile:
 	python3 scripts/check_ram_power.py --level bru_tile --config $(TILE_CONFIG) $(addprefix --ram-mw ,$(CHECKS_RAM_MW)) \
 	  --report $(TILE_SIGNOFF_OUT)/power/instances.tsv
 
-# Release 1.1 layouts against their run record's checksums. Sign-off's record
+# Released layouts against their run records' checksums. Sign-off's record
 # check lets every main figure move by 2% (a slack by 2% of the period) and
 # would not see a changed layout.
 LAYOUT_SUMS_1_1 := runs/release-1.1-layouts.sha256
+LAYOUT_SUMS_1_2 := runs/release-1.2-layouts.sha256
 LAYOUT_SUMS_BAD := $(CHECKS_BUILD)/layout_sums_bad
-LAYOUT_SUMS_DEF := build/bru_tile/6_final/bru_tile.def
 
-.PHONY: check-layout-sums-1.1 test-layout-sums-1.1 check-grade-bench test-grade-bench
+.PHONY: check-layout-sums-1.1 test-layout-sums-1.1 check-layout-sums-1.2 test-layout-sums-1.2
+.PHONY: check-grade-bench test-grade-bench
 
 check-layout-sums-1.1:
 	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_1)
 
-# The check with the tile's DEF listed as a copy whose version 5.8 reads 5.7
-test-layout-sums-1.1: | $(BUILD)
+check-layout-sums-1.2:
+	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_2)
+
+# The check with a tile DEF listed as a copy whose version 5.8 reads 5.7:
+# $(call layout_sums_test,TARGET,LIST,DEF)
+define layout_sums_test
 	@rm -rf $(LAYOUT_SUMS_BAD) && mkdir -p $(LAYOUT_SUMS_BAD)
-	@cp $(LAYOUT_SUMS_DEF) $(LAYOUT_SUMS_BAD)/bru_tile.def
+	@cp $(3) $(LAYOUT_SUMS_BAD)/bru_tile.def
 	@printf 7 | dd of=$(LAYOUT_SUMS_BAD)/bru_tile.def bs=1 seek=10 conv=notrunc status=none
-	@test "$$(cmp -l $(LAYOUT_SUMS_DEF) $(LAYOUT_SUMS_BAD)/bru_tile.def | wc -l)" -eq 1 \
-	  || { echo "test-layout-sums-1.1: FAIL the copy does not differ from the DEF in one byte"; exit 1; }
-	@sed 's|  $(LAYOUT_SUMS_DEF)$$|  $(LAYOUT_SUMS_BAD)/bru_tile.def|' $(LAYOUT_SUMS_1_1) > $(LAYOUT_SUMS_BAD)/layouts.sha256
+	@test "$$(cmp -l $(3) $(LAYOUT_SUMS_BAD)/bru_tile.def | wc -l)" -eq 1 \
+	  || { echo "$(1): FAIL the copy does not differ from the DEF in one byte"; exit 1; }
+	@sed 's|  $(3)$$|  $(LAYOUT_SUMS_BAD)/bru_tile.def|' $(2) > $(LAYOUT_SUMS_BAD)/layouts.sha256
 	@grep -q "  $(LAYOUT_SUMS_BAD)/bru_tile.def$$" $(LAYOUT_SUMS_BAD)/layouts.sha256 \
-	  || { echo "test-layout-sums-1.1: FAIL the list does not name the copy"; exit 1; }
+	  || { echo "$(1): FAIL the list does not name the copy"; exit 1; }
 	@if python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_BAD)/layouts.sha256 > $(LAYOUT_SUMS_BAD)/check.log; then \
-	  cat $(LAYOUT_SUMS_BAD)/check.log; echo "test-layout-sums-1.1: FAIL the changed DEF passed"; exit 1; fi
+	  cat $(LAYOUT_SUMS_BAD)/check.log; echo "$(1): FAIL the changed DEF passed"; exit 1; fi
 	@cat $(LAYOUT_SUMS_BAD)/check.log
 	@grep -qE "^check_layout_sums: FAIL $(LAYOUT_SUMS_BAD)/bru_tile.def: [0-9a-f]{64}, listed " $(LAYOUT_SUMS_BAD)/check.log \
-	  || { echo "test-layout-sums-1.1: FAIL the check did not name the changed DEF"; exit 1; }
-	@echo "test-layout-sums-1.1: PASS the DEF with one byte changed fails"
+	  || { echo "$(1): FAIL the check did not name the changed DEF"; exit 1; }
+	@echo "$(1): PASS the DEF with one byte changed fails"
+endef
+
+test-layout-sums-1.1: | $(BUILD)
+	$(call layout_sums_test,test-layout-sums-1.1,$(LAYOUT_SUMS_1_1),build/bru_tile/6_final/bru_tile.def)
+
+test-layout-sums-1.2: | $(BUILD)
+	$(call layout_sums_test,test-layout-sums-1.2,$(LAYOUT_SUMS_1_2),build/bru_tile_1200/6_final/bru_tile.def)
 
 # Bench entries of the 1.2 GHz grade's design files against the locked
 # design files of the layouts that the grade starts from

@@ -24,7 +24,7 @@ GRADE_1200_MAKE = $(MAKE) --no-print-directory \
 	CELL_VTS="$(GRADE_1200_VTS)" DONT_USE="$(GRADE_1200_DONT_USE)" \
 	ENGINE_BUILD=$(GRADE_1200_ENGINE_BUILD) TILE_BUILD=$(GRADE_1200_TILE_BUILD) \
 	ENGINE_VIEW_DIR=$(GRADE_1200_ENGINE_BUILD)/views \
-	ENGINE_RTL="$(addprefix $(METAL_SRC)/,$(ENGINE_RTL))" TILE_RTL="$(METAL_TILE_RTL)" \
+	ENGINE_RTL="$(addprefix $(METAL_SRC)/,$(RELEASED_ENGINE_RTL))" TILE_RTL="$(METAL_TILE_RTL)" \
 	CHECKS_SRC=$(METAL_SRC)/ \
 	ENGINE_SDC=constraints/bru_engine_1200.sdc ENGINE_SHIFT_SDC=constraints/bru_engine_1200_shift.sdc \
 	ENGINE_FLOW_SDC=constraints/bru_engine_1200_flow.sdc \
@@ -62,13 +62,15 @@ checks-1200: grade-src-1200
 	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
 
 # Both levels from RTL to GDS, each signed off in full (the tile's run needs
-# its engine's), and the project's own checks on them. The tile's frozen
-# comparison reads the 1.1 metal change's final layout.
+# its engine's), the project's own checks on them, and their DEF and GDS
+# files against release 1.2's checksums. The tile's frozen comparison reads
+# the 1.1 metal change's final layout.
 signoff-1200: grade-src-1200
 	$(MAKE) --no-print-directory $(METAL_TILE_BUILD)/6_final/bru_tile.odb
 	$(GRADE_1200_MAKE) signoff-engine
 	$(GRADE_1200_MAKE) signoff-tile
 	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
+	$(MAKE) --no-print-directory check-layout-sums-1.2
 
 # Hand-off folders of both levels, build/handoff/bru_engine_1200 and
 # build/handoff/bru_tile_1200, the tile's with the grade's flat reports
