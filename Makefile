@@ -49,8 +49,12 @@ TILE_RAM_LIBS := $(RAM_LIB_DIR)/fakeram7_256x32.lib $(RAM_LIB_DIR)/fakeram7_256x
 
 # RTL; the RAM and clock gate models in rtl/macros are never synthesized
 LIB_RTL := $(sort $(wildcard rtl/lib/*.sv))
-ENGINE_RTL ?= rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/engine/*.sv))
-TILE_RTL ?= rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/tile/*.sv))
+RELEASED_ENGINE_RTL := rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/engine/*.sv))
+RELEASED_TILE_RTL := rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/tile/*.sv))
+# A second make for another build names its own sources here; the patched
+# copies' rules keep to the released file lists above
+ENGINE_RTL ?= $(RELEASED_ENGINE_RTL)
+TILE_RTL ?= $(RELEASED_TILE_RTL)
 
 # Constraints
 ENGINE_SDC := constraints/bru_engine.sdc

@@ -10,7 +10,7 @@ ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_COPIED_FOLDERS := rtl/lib rtl/engine rtl/macros tests/unit/engine tests/assertions
 ECO_COPIED := $(ECO_COPIED_FOLDERS) rtl/bru_pkg.sv tb/bru_engine_tb.sv model/bru_model.py model/gen_engine_cases.py model/test_model.py
 ECO_COPIED_FILES := $(sort $(filter-out %/__pycache__,$(wildcard $(addsuffix /*,$(ECO_COPIED_FOLDERS)))) $(filter-out $(ECO_COPIED_FOLDERS),$(ECO_COPIED)))
-ECO_ENGINE_RTL := $(addprefix $(ECO_SRC)/,$(ENGINE_RTL))
+ECO_ENGINE_RTL := $(addprefix $(ECO_SRC)/,$(RELEASED_ENGINE_RTL))
 FROZEN_ENGINE := $(ENGINE_BUILD)/6_final
 
 export ECO_ENGINE_BUILD FROZEN_ENGINE PNR_HOLD_MISSED_ONLY

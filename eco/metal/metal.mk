@@ -11,7 +11,7 @@ METAL_COPIED_FOLDERS := rtl/tile tb/tile tests/cases/tile
 METAL_COPIED := $(METAL_COPIED_FOLDERS) tb/bru_tile_tb.sv doc/interface.rst model/gen_tile_cases.py
 METAL_COPIED_FILES := $(sort $(wildcard $(addsuffix /*,$(METAL_COPIED_FOLDERS)))) \
 	$(filter-out $(METAL_COPIED_FOLDERS),$(METAL_COPIED))
-METAL_TILE_RTL := $(addprefix $(METAL_SRC)/,$(TILE_RTL))
+METAL_TILE_RTL := $(addprefix $(METAL_SRC)/,$(RELEASED_TILE_RTL))
 
 .PHONY: eco-src-metal eco-synth-metal function-metal
 
