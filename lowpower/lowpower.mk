@@ -17,19 +17,19 @@ LP_ENGINE_SETTINGS ?= lowpower/engine.tcl
 LP_TILE_SETTINGS ?= lowpower/tile.tcl
 LP_TILE_SIGNOFF ?= $(BUILD)/signoff/bru_tile_lp
 LP_PATCHES := $(sort $(wildcard lowpower/*.patch))
-LP_TILE_RTL := $(addprefix $(LP_SRC)/,$(TILE_RTL))
+LP_TILE_RTL := $(addprefix $(LP_SRC)/,$(RELEASED_TILE_RTL))
 
 LP_MAKE = $(MAKE) --no-print-directory \
 	ENGINE_BUILD=$(LP_ENGINE_BUILD) TILE_BUILD=$(LP_TILE_BUILD) \
 	ENGINE_VIEW_DIR=$(LP_ENGINE_BUILD)/views \
-	ENGINE_RTL="$(addprefix $(METAL_SRC)/,$(ENGINE_RTL))" TILE_RTL="$(LP_TILE_RTL)" \
+	ENGINE_RTL="$(addprefix $(METAL_SRC)/,$(RELEASED_ENGINE_RTL))" TILE_RTL="$(LP_TILE_RTL)" \
 	CHECKS_SRC=$(LP_SRC)/ \
 	ENGINE_GRADE_SETTINGS=$(LP_ENGINE_SETTINGS) TILE_GRADE_SETTINGS=$(LP_TILE_SETTINGS) \
 	ENGINE_CONFIG=signoff/bru_engine_lp.toml TILE_CONFIG=signoff/bru_tile_lp.toml \
 	TILE_INTERFACE=$(LP_SRC)/doc/interface.rst TILE_PINS_FROM=$(METAL_TILE_BUILD)/6_final/bru_tile.def \
 	CHECKS_BUILD=$(BUILD)/checks_lp \
 	PORT_REGISTERS_TILE_OUT=$(LP_TILE_SIGNOFF) PORT_REGISTERS_ENGINE_VIEWS=$(LP_ENGINE_BUILD)/views \
-	ENGINE_STAGE_INPUTS=$(LP_ENGINE_VCD) LP_ENGINE_VCD=$(LP_ENGINE_VCD) \
+	ENGINE_STAGE_INPUTS=$(LP_ENGINE_VCD) TILE_STAGE_INPUTS=$(LP_TILE_VCD) \
 	POWER_DESIGN=designs/bru_engine_lp.json POWER_PERIOD_NS=0.909 POWER_TB=$(ECO_SRC)/tb/bru_engine_tb.sv
 
 .PHONY: lp-src signoff-lp checks-lp function-lp handoff-lp picture-lp
@@ -41,9 +41,9 @@ LP_MAKE = $(MAKE) --no-print-directory \
 # about three quarters butterflies, as in the whole run.
 LP_ENGINE_VCD := $(LP_BUILD)/engine_ports.vcd
 export LP_ENGINE_VCD
-LP_ENGINE_VCD_FILES = $(addprefix $(METAL_SRC)/,rtl/bru_pkg.sv $(LIB_RTL) $(sort $(wildcard rtl/engine/*.sv))) $(RTL_MACRO_MODELS) $(ECO_SRC)/tb/bru_engine_tb.sv lowpower/port_activity.sv
+LP_ENGINE_VCD_FILES = $(addprefix $(METAL_SRC)/,$(RELEASED_ENGINE_RTL)) $(RTL_MACRO_MODELS) $(ECO_SRC)/tb/bru_engine_tb.sv lowpower/engine_port_activity.sv
 
-$(LP_BUILD)/stamps/engine_vcd: FORCE $(ECO_SRC)/patched lowpower/port_activity.sv | $(BUILD)
+$(LP_BUILD)/stamps/engine_vcd: FORCE $(ECO_SRC)/patched lowpower/engine_port_activity.sv | $(BUILD)
 	$(call content_stamp,$(LP_ENGINE_VCD_FILES),$(SIM_VERSION))
 
 $(LP_ENGINE_VCD): $(LP_BUILD)/stamps/engine_vcd
@@ -51,6 +51,22 @@ $(LP_ENGINE_VCD): $(LP_BUILD)/stamps/engine_vcd
 	  +test=workload +port_vcd=$@ +port_vcd_start_ns=5256 +port_vcd_length_ns=1862)
 	@grep -qx "BENCH PASS" $(LP_BUILD)/engine_ports.log || { tail -20 $(LP_BUILD)/engine_ports.log; exit 1; }
 	@echo "$@: engine ports over 2,048 cycles of the workload"
+
+# The tile's ports in its power workload, over 2,048 cycles from 45 us, in
+# the second of the six steps that follow the twiddle load (36.7 to 81.6 us)
+LP_TILE_VCD := $(LP_BUILD)/tile_ports.vcd
+export LP_TILE_VCD
+LP_TILE_VCD_FILES = $(addprefix $(LP_SRC)/,$(RELEASED_ENGINE_RTL) $(sort $(wildcard rtl/tile/*.sv))) $(RTL_MACRO_MODELS) \
+	$(addprefix $(METAL_SRC)/,$(sort $(wildcard tb/tile/*.sv)) tb/bru_tile_tb.sv) lowpower/tile_port_activity.sv
+
+$(LP_BUILD)/stamps/tile_vcd: FORCE $(LP_SRC)/patched lowpower/tile_port_activity.sv | $(BUILD)
+	$(call content_stamp,$(LP_TILE_VCD_FILES),$(SIM_VERSION))
+
+$(LP_TILE_VCD): $(LP_BUILD)/stamps/tile_vcd
+	$(call port_activity,$(LP_BUILD)/tile_ports.log,$(LP_TILE_VCD_FILES),bru_tile_tb,bru_tile_port_activity,\
+	  +test=workload +port_vcd=$@ +port_vcd_start_ns=45000 +port_vcd_length_ns=1862)
+	@grep -q "workload: all checks passed" $(LP_BUILD)/tile_ports.log || { tail -20 $(LP_BUILD)/tile_ports.log; exit 1; }
+	@echo "$@: tile ports over 2,048 cycles of the workload"
 
 # The build's own copy: the metal change's patched sources, then this
 # folder's patches

@@ -7,11 +7,17 @@
 set pins_from $::env(TILE_PINS_FROM)
 
 # Clock tree
-# Clusters of registers are driven by BUFx4, as in the engine, and each clock
-# gate stands in the middle of its registers
-set clock_leaf_buffer BUFx4_ASAP7_75t_R
-set clock_gates_to_sinks 1
+# The register tree's upper levels take LVT BUFx12f beside the RVT sizes,
+# and the tree is then delayed at its root toward release 1.1's insertion.
+# With RVT alone this build's tree came out 25 to 50 ps later than release
+# 1.1's, which the key inputs pay for; with the LVT cells free and no delay,
+# 40 ps earlier, which put the engines' registers 90 ps after those of their
+# ports at SS. Release 1.1's tree stood at a mean of 347 ps on the
+# placement's wires and 324 ps once routed.
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
+set clock_tree_aim 343
 
 # Power recovery
 set power_recovery 1
-set power_recovery_setup_margin 5
+set power_recovery_setup_margin 15

@@ -114,7 +114,6 @@ set hold_margin 10
 # Power recovery on the routed database, for a low-power build alone: setup
 # slack above the margin goes to smaller cells of the same threshold voltage
 set power_recovery 0
-set power_recovery_percent 100
 set power_recovery_setup_margin 15
 # Cells that the recovery alone may choose, barred everywhere else
 set power_recovery_cells {}

@@ -135,6 +135,7 @@ proc output_net {inst} {
   [$inst findITerm Y] getNet
 }
 
+
 # Read the engines' insertion delay from their views
 read_engine_insertion
 
@@ -146,6 +147,48 @@ proc pin_centre {box} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 lassign [pin_centre [[$block findBTerm $clock_port] getBBox]] port_x port_y
+
+# Delay the register tree at its root, a buffer at a time, where a build
+# gives an aim for the registers' mean clock arrival at SS on the placement's
+# wires; keep each buffer that brings the mean nearer the aim
+if {$clock_tree_aim ne ""} {
+  set row [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+  set mean [mean_clock_arrival $clock_port ss]
+  set delays 0
+  set kept {}
+  while {$mean < $clock_tree_aim} {
+    set loads [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set delay [clock_buffer $clock_tree_delay_buffer clkbuf_tree_delay$delays [expr {$port_x - 2.0}] \
+      [expr {$port_y + (4 + 2 * $delays) * $row}] $clock_net]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect [output_net $delay]
+    }
+    estimate_parasitics -placement
+    set delayed [mean_clock_arrival $clock_port ss]
+    if {abs($delayed - $clock_tree_aim) < abs($mean - $clock_tree_aim)} {
+      lappend kept $delay
+      set mean $delayed
+      incr delays
+      continue
+    }
+    set net [output_net $delay]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $clock_net
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    estimate_parasitics -placement
+    break
+  }
+  foreach inst $kept {
+    set_dont_touch [list [$inst getName] [[output_net $inst] getName]]
+  }
+  puts [format "cts.tcl: register tree delayed by %d buffers, mean clock arrival %.1f ps at SS against an aim of %.1f ps" \
+    $delays $mean $clock_tree_aim]
+}
+
 set pins_x 0.0
 set pins_y 0.0
 foreach iterm $engine_clock_pins {

@@ -125,6 +125,10 @@ set clock_max_skew 25
 set clock_leaf_buffer ""
 # A grade may move each clock gate to the middle of the registers it clocks
 set clock_gates_to_sinks 0
+# A build may delay the register tree at its root toward a mean clock arrival
+# at SS on the placement's wires, in ps, with buffers of this cell
+set clock_tree_aim ""
+set clock_tree_delay_buffer BUFx4_ASAP7_75t_R
 
 # Engine clock trunk
 # The engines' clock pins are fed by a trunk of their own from the clock port,
@@ -154,7 +158,6 @@ set hold_margin 5
 # Power recovery on the routed database, for a low-power build alone: setup
 # slack above the margin goes to smaller cells of the same threshold voltage
 set power_recovery 0
-set power_recovery_percent 100
 set power_recovery_setup_margin 15
 # Cells that the recovery alone may choose, barred everywhere else
 set power_recovery_cells {}
