@@ -339,3 +339,68 @@ from the design file, so the locked benches and the power workload run at
 ``clk_reg`` stay at 5 ns, so the synchronizers' bounds still hold. The ECO
 copies write only under ``build/`` and rewrite no locked file, and the frozen
 comparison accepts a start DEF from another build.
+
+Review of the release 1.3 plan
+------------------------------
+
+These findings come from the review of the plan for release 1.3, which adds
+a low-power build of the 1.1 GHz product. They are numbered on from the
+release 1.2 review, and are rows 24 to 27 of the plan's own table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 28
+     - The plan held the flat timing to +10 ps on the key inputs, which read
+       +12.1 ps flat in release 1.1 and +28.1 ps at sign-off, because the
+       flat script counts both corners from one reference register. A key
+       input loses about 10% of any rise in the tile tree's insertion to the
+       derates on its two clock paths and needs more padding at FF, so leaf
+       buffers that lengthen the tree by 10 ps at SS cost about 2.3 ps. The
+       tile would pass every trial reading and fail flat.
+     - high
+     - The flat timing keeps 0 or better, as before. The tile tree's mean
+       insertion stays no later than release 1.1's at both corners, and each
+       tile trial is judged by the flat key-input figure as well as by
+       sign-off's.
+     - flat timing of the low-power tile, read at every tile trial; the
+       record's table of key input registers and tree insertion
+   * - 29
+     - The plan allowed an RTL clock gate for power in the engine. The locked
+       engine bench counts exactly 35 clock gates in every power run and
+       fails with any added, so the patched engine would fail its bench.
+     - medium
+     - RTL changes for power are limited to the top, and the engine's RTL
+       stays as released.
+     - the locked engine bench's power runs on the low-power engine
+   * - 30
+     - The plan listed LVT returned to RVT as a power remedy. Sign-off
+       measures power at the typical corner (0.7 V, 25 C), where leakage is
+       about a nanowatt a cell. Moving all 21,543 engine cells from LVT to
+       RVT would save under 0.03 mW of the 0.65 mW sought, while each swap
+       costs about 10 ps at SS.
+     - medium
+     - Threshold voltage is no remedy. LVT stays where it buys setup, and the
+       saving comes from the clock network and from the data path's
+       switching and internal power.
+     - the power split before and after in the run record; the power
+       recovery keeps each cell's threshold voltage
+   * - 31
+     - The plan expected fewer hold buffers from a smaller skew. The key
+       inputs' registers already sit within 5 ps of the mean at FF, and
+       their padding comes from the derates on the clock paths. The engine's
+       RAM inputs are met by early RAM clocks, and clocking them with the
+       leaves raised the hold cells from 480 to 1,191. The plan also both
+       kept and lowered the hold margins.
+     - low
+     - Hold padding is read by group from the per-instance file. The
+       key-input and RAM-input padding stay, and release 1.1's hold margins
+       are kept.
+     - the per-group hold-buffer counts before and after in the run record;
+       sign-off hold of both levels

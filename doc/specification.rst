@@ -694,3 +694,63 @@ The RTL is not changed for the grade unless a path report shows that no
 physical means closes the path. Such a change is a separate patch for the
 grade, applied after the other two. Its mutants are run on the patched copy
 before it lands, and the locked bench, unchanged, must pass on that copy.
+
+Power recovery
+--------------
+
+Sixty-four tiles take some 6.6 W in an accelerator, and the closed 1.1 GHz
+layouts leave power on the table. Release 1.3 adds a low-power build of the
+1.1 GHz product: release 1.1's function, built again from RTL to GDS at
+0.909 ns with its power recovered. It drops into the 1.1 GHz tile's place
+with the same outline, pins, pin order, bump feed points and partner routes.
+Releases 1.1 and 1.2 stay as released.
+
+The build's sources are those of the grade: the released RTL with the engine
+ECO's patch and then the status register's patch applied. The engine's RTL
+stays as released, because its locked bench counts exactly 35 clock gates in
+every power run. The top adds clock gates of its own in a patch of the build
+(``lowpower/top_clock_gates.patch``), described below. The engine is hardened
+once as ``bru_engine_lp``, and the tile ``bru_tile_lp`` places four copies
+of it. ``make signoff-lp`` builds both levels, signs them off and runs the
+project's own checks and the power split on them.
+
+The targets are release 1.1's, with power added:
+
+=================================================== ============================ ============================
+target                                              release 1.1                  low-power build
+=================================================== ============================ ============================
+core clock, mission mode                            0.909 ns                     0.909 ns
+constraints, port budgets, drop, RAM power, SLVT,   as under Targets             the same
+outlines, step loop, step, fanout
+engine power in sign-off's workload (TT)            19.05 mW (``bru_engine_eco``) at most 18.40 mW
+tile power in sign-off's workload (TT)              103.24 mW                    at most 100.1 mW
+                                                    (``bru_tile_metal_eco``)
+setup at sign-off, both levels                      met                          at least +10 ps
+hold repair margin                                  10 ps engine, 5 ps tile      10 ps engine, 5 ps tile
+flat timing, every path                             0 or better                  0 or better
+tile tree's mean insertion, SS and FF               325.3 ps and 179.6 ps        no later
+=================================================== ============================ ============================
+
+The power goals follow from release 1.1's figures in sign-off's workload at
+the typical corner (0.7 V, 25 C). The RAMs' power is fixed by the
+specification, 6.0 mW an engine and 16.0 mW in the top, so the logic takes
+19.05 - 6.0 = 13.05 mW in an engine and 103.24 - 4 x 19.05 - 16.0 = 11.04 mW
+in the top. The goal is each logic share 5% lower: 6.0 + 0.95 x 13.05 =
+18.40 mW an engine, and 4 x 18.40 + 16.0 + 0.95 x 11.04 = 100.1 mW for the
+tile. A hardened engine counts at the top with the power of its own sign-off
+run.
+
+Recovery spends timing margin, so it stops where a production block keeps
+some: 10 ps of setup at sign-off at both levels, and release 1.1's hold
+repair margins. The flat timing keeps every path at 0 or better. It has
+little room on the key inputs (+12.1 ps in release 1.1 after the metal
+change, against +28.1 ps at sign-off, because it counts both corners from one
+reference register), and each key input loses about a tenth of any rise in
+the tile tree's insertion to the derates on its two clock paths. The tile
+tree's mean insertion therefore stays no later than release 1.1's at both
+corners.
+
+Threshold voltage is no remedy. At the typical corner leakage is about a
+nanowatt a cell, so moving every engine cell from LVT to RVT would save under
+0.03 mW, while each swap costs about 10 ps at SS. LVT stays where it buys
+setup, every recovery keeps a cell's threshold voltage, and no SLVT is used.
