@@ -35,6 +35,18 @@ bru_engine_eco,setup_slack_ns,0.030652
 bru_engine_eco,synth_cells,18487
 bru_engine_eco,timed_endpoints,14158
 bru_engine_eco,wire_length_um,154583
+bru_engine_lp,cell_area_um2,3019.62
+bru_engine_lp,core_area_um2,12305.2
+bru_engine_lp,die_area_um2,12546.2
+bru_engine_lp,excepted_endpoints,0
+bru_engine_lp,exceptions,2
+bru_engine_lp,hold_slack_ns,0.009779
+bru_engine_lp,period_ns,0.909
+bru_engine_lp,power_mw,17.8456
+bru_engine_lp,setup_slack_ns,0.016173
+bru_engine_lp,synth_cells,18487
+bru_engine_lp,timed_endpoints,14158
+bru_engine_lp,wire_length_um,135605
 bru_tile,bench_step_cycles,7169
 bru_tile,bench_steps_from_ns,36657
 bru_tile,bench_steps_to_ns,81350
