@@ -41,6 +41,50 @@ foreach inst [$block getInsts] {
     lappend held [$inst getName]
   }
 }
+
+# Hold the cells between the ports and their first or last registers where a
+# build asks for it, because the flat timing of the tile reads those paths
+# worse than the level's own timing does
+if {$power_recovery_keep_ports} {
+  set port_cells {}
+  set seen [dict create]
+  set frontier {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend frontier [list $net [$bterm getIoType]]
+    }
+  }
+  while {[llength $frontier]} {
+    set next {}
+    foreach entry $frontier {
+      lassign $entry net direction
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isSequential] || [dict exists $seen [$inst getName]]} {
+          continue
+        }
+        if {($direction eq "INPUT" && [$iterm isInputSignal]) || ($direction eq "OUTPUT" && [$iterm isOutputSignal])} {
+          dict set seen [$inst getName] 1
+          lappend port_cells [$inst getName]
+          foreach other [$inst getITerms] {
+            set other_net [$other getNet]
+            if {$other_net eq "NULL" || [$other_net getSigType] ne "SIGNAL"} {
+              continue
+            }
+            if {($direction eq "INPUT" && [$other isOutputSignal]) || ($direction eq "OUTPUT" && [$other isInputSignal])} {
+              lappend next [list $other_net $direction]
+            }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  lappend held {*}$port_cells
+  puts "recover.tcl: [llength $port_cells] cells on the ports' paths held"
+}
 set_dont_touch $held
 file copy -force $out/route.figures $out/route_before_recovery.figures
 
