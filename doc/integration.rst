@@ -288,3 +288,46 @@ the 1.1 GHz tile meets them for the 1.2 GHz tile too. The register port,
 scan, resets and configuration are the same. The measured figures of each
 grade are in the README and the release run records.
 
+Low-power build
+---------------
+
+Release 1.3 adds a low-power build of the 1.1 GHz tile, ``bru_tile_lp`` with
+``bru_engine_lp``. It runs release 1.1's function at 0.909 ns, with the
+engine ECO and status bit 3 in its base layers, and it drops into the 1.1 GHz
+tile's place in the same way as the grade: the same outline, pins, pin
+order, bump feed points, M9 straps and partner budgets. Its ports, registers
+and results are those of ``doc/interface.rst`` after the metal change; the
+clock gates that it adds in the top hold every register's value as before,
+so nothing is seen differently at the ports. ``make handoff-lp`` writes
+``build/handoff/bru_engine_lp`` and ``build/handoff/bru_tile_lp``, with the
+same files as release 1.1's level folders and the build's own flat timing
+and scan-link reports in the tile's folder. Take them for a 1.1 GHz
+accelerator where power counts, and ``bru_tile_metal_eco`` with
+``bru_engine_eco`` where a layout already signed off at release 1.1 is
+wanted.
+
+The build differs from release 1.1's layouts as follows:
+
+========================================== ================================ ================================
+                                           release 1.1                      low-power build
+========================================== ================================ ================================
+power in sign-off's workload               19.05 mW an engine,              at most 18.40 mW an engine,
+                                           103.24 mW the tile               100.1 mW the tile
+top clock gates                            43                               60 (17 added by the build's
+                                                                            patch)
+top clock tree                             RVT buffers                      LVT buffers, one root delay
+engine clock leaves                        BUFx6f mostly                    BUFx4
+cells after routing                        as repaired                      downsized off the critical
+                                                                            paths; small drives in the
+                                                                            engine
+key input hold padding                     RVT, at global route             LVT, on the extracted routes
+engine registers' mean clock arrival       203.6 ps SS, 112.5 ps FF         217.1 ps SS, 121.2 ps FF
+========================================== ================================ ================================
+
+The engine's views carry its later clock arrival, and the tile's trunk and
+hold repair take it from them, as at release 1.1. A partner that meets the
+590 ps and 410 ps budgets for the 1.1 GHz tile meets them for this build.
+The power split of each level by class of cell, before and after, is in the
+build's run record, and ``make signoff-lp`` writes it again
+(``build/checks_lp/power_split``).
+

@@ -754,3 +754,43 @@ Threshold voltage is no remedy. At the typical corner leakage is about a
 nanowatt a cell, so moving every engine cell from LVT to RVT would save under
 0.03 mW, while each swap costs about 10 ps at SS. LVT stays where it buys
 setup, every recovery keeps a cell's threshold voltage, and no SLVT is used.
+
+The power goes first to the flip-flops and the clock network, then to the
+data path. The split of release 1.1's layouts by class of cell (``make
+power-split-1.1``) gave the engine's flip-flops 35%, its multipliers and
+reductions 28%, the rest of its data path 20% and its clock buffers 14%;
+the top's flip-flops took 52% and its clock buffers 28%, and 2,479 of its
+flops were clocked in every cycle with outputs that never switch.
+
+The build's layouts follow release 1.1's floorplans, with these
+differences:
+
+* Engine placement packs the cells closer (density 0.70 against 0.60),
+  which shortens the data path's wires.
+* Each cluster of the engine's registers is driven by a BUFx4, which takes a
+  third less internal power than a BUFx6f and loads the level above with
+  half the input capacitance.
+* The engine's placement and repair price the power of its ports' activity
+  in 2,048 cycles of the workload (``lowpower/engine_port_activity.sv``).
+* After routing, each cell off the critical paths takes the smallest master
+  of its function and threshold voltage that keeps the setup margin (12 ps
+  in the engine, 15 ps in the top by the layout flow's timing), the changed
+  nets are routed again, and hold is padded again where a smaller cell broke
+  the margin. In the engine the small drives (``*xp*``), which every other
+  step bars, are free for this step. In the top the cells between the ports
+  and their registers are left as they are.
+* The top gates 506 registers that hold configuration and step state behind
+  17 clock gates of the wrapper (``lowpower/top_clock_gates.patch``). A copy
+  of a value that changes only on a register write loads only when it
+  differs from its source, and a register written under an enable takes that
+  enable, so every register holds the same value in every cycle as before.
+* The top's clock tree is built from LVT buffers and delayed at its root by
+  one buffer, so that its mean insertion stays no later than release 1.1's
+  at SS and FF. Its key inputs are padded for hold again after routing, with
+  LVT buffers and capture registers, as in the 1.2 GHz grade.
+
+The build's configurations, settings and patch (``lowpower/``) are kept
+apart from releases 1.1 and 1.2, and the make that builds it names them on
+its command line. ``make signoff`` still compares release 1.1's ten DEF and
+GDS files with the sums in its run record, and ``make signoff-1200`` release
+1.2's four (*Release 1.2 run, 2026-12-26*, Checksums).

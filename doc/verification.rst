@@ -173,6 +173,30 @@ Known weaknesses
   cells of paths that still fail. In the grade's engine the first pass
   closed every path, so it holds no SLVT cell; the tile holds 3.
 
+* The low-power build's top patch (``lowpower/top_clock_gates.patch``)
+  changes the tile's part of sign-off's mutant draw. On the patched copy the
+  tile's locked bench caught 25 of 30 mutants in the full draw (83.3%,
+  against a limit of 85%) and 20 of 20 in the control draw. Four survivors
+  also survive in release 1.1's tile. The fifth, an engine bank RAM's read
+  enable held at 1, changes only power; the project's power check
+  (``make check-power-engine``) catches that kind of mutant in the engine's
+  bench, not in the tile's. The bench is locked, so no test was added.
+* Each gate of that patch keeps every register's value cycle for cycle,
+  either by loading a copy only when its source differs or by taking the
+  register's own write enable. A gate held open changes only power, so a
+  functional bench cannot catch it. The seven changed modules were compared
+  with their originals by the equivalence checker, from reset with
+  ``scan_en`` at 0, in a scratch run that is not part of the project's
+  checks.
+* The power test that prices power in the engine's placement and repair
+  plays 2,048 cycles of the engine's workload (part of a pointwise phase and
+  an inverse transform), not the whole run. Sign-off's power figure comes
+  from the whole workload.
+* The power recovery's downsizing keeps 12 ps of setup on the paths through
+  each changed cell in the engine by the layout flow's timing, which reads
+  the engine some 10 ps worse than sign-off; after the changed nets are
+  routed again the flow reads about 5 ps less.
+
 What sign-off leaves out
 ------------------------
 

@@ -157,10 +157,25 @@ proc cell_slack {name} {
   return $worst
 }
 
+# Return whether a cell's output edges stay within the recovery's slew bound
+proc cell_slew_ok {name} {
+  global power_recovery_slew_limit
+  if {$power_recovery_slew_limit eq ""} {
+    return 1
+  }
+  foreach pin [get_pins -quiet $name/*] {
+    if {[get_property $pin direction] eq "output" && [get_property $pin slew_max] > $power_recovery_slew_limit} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Give the setup slack above the margin to smaller cells of the same function
 # and threshold voltage, the cells with most slack first. A cell keeps the
-# smallest master that leaves every path through it at the margin or better
-# and the block's worst slack no worse than the margin or than it was.
+# smallest master that leaves every path through it at the margin or better,
+# its output edges within the slew bound where a build sets one, and the
+# block's worst slack no worse than the margin or than it was.
 proc downsize_cells {held} {
   global power_recovery_setup_margin
   set block [ord::get_db_block]
@@ -188,7 +203,8 @@ proc downsize_cells {held} {
     set original [[$inst getMaster] getName]
     foreach other $smaller {
       replace_cell $name $other
-      if {[cell_slack $name] >= $power_recovery_setup_margin && [sta::worst_slack -max] >= $floor} {
+      if {[cell_slack $name] >= $power_recovery_setup_margin && [cell_slew_ok $name]
+          && [sta::worst_slack -max] >= $floor} {
         incr downsized
         break
       }

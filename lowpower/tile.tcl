@@ -7,17 +7,38 @@
 set pins_from $::env(TILE_PINS_FROM)
 
 # Clock tree
-# The register tree's upper levels take LVT BUFx12f beside the RVT sizes,
-# and the tree is then delayed at its root toward release 1.1's insertion.
-# With RVT alone this build's tree came out 25 to 50 ps later than release
-# 1.1's, which the key inputs pay for; with the LVT cells free and no delay,
-# 40 ps earlier, which put the engines' registers 90 ps after those of their
-# ports at SS. Release 1.1's tree stood at a mean of 347 ps on the
-# placement's wires and 324 ps once routed.
+# The tree is built from LVT buffers and delayed at its root by one LVT
+# buffer. With release 1.1's RVT buffers this build's tree came out 25 to
+# 50 ps later than release 1.1's at SS, which the key inputs pay for. LVT
+# upper levels over RVT leaves brought it 65 ps earlier, but the registers
+# then spread differently at SS and FF, and the flat timing, which counts both
+# corners from one register, failed on the key and result inputs. With every
+# level in LVT the spread is that of one threshold voltage. The root delay
+# brings the top's registers nearer the engines' registers, which the
+# engine's own tree clocks later than release 1.1's, and the tree's mean to
+# 295 ps at SS and 179 ps at FF once routed.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx12f_ASAP7_75t_L}
-set clock_tree_aim 343
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set ram_clock_buffer BUFx12f_ASAP7_75t_L
+set ram_tap_buffer BUFx6f_ASAP7_75t_L
+set clock_tree_aim 300
+set clock_tree_delay_buffer BUFx4_ASAP7_75t_L
+
+# Repair after routing
+# The key inputs are padded for hold again on the extracted routes, with LVT
+# buffers and capture registers, as in the 1.2 GHz grade, to release 1.1's
+# hold margin
+set post_route_repair 1
+set key_input_low_vt 1
+set post_route_hold_margin 5
 
 # Power recovery
+# Cells off the critical paths are downsized with 15 ps of setup kept, the
+# cells between the ports and their registers left as they are. A smaller
+# cell's output edge is held to half the 320 ps slew limit at SS, because
+# routed again its net can come out longer: without that bound eight pins
+# of nets that BUFx2 drove to the key buffer's RAMs reached 375 ps.
 set power_recovery 1
 set power_recovery_setup_margin 15
+set power_recovery_keep_ports 1
+set power_recovery_slew_limit 160

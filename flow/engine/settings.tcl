@@ -119,6 +119,8 @@ set power_recovery_setup_margin 15
 set power_recovery_cells {}
 # A build may hold the cells between the ports and their registers
 set power_recovery_keep_ports 0
+# A build may bound the output slew of a downsized cell at SS, in ps
+set power_recovery_slew_limit ""
 
 # A dump of the block's ports in a power test, by which placement and repair
 # price power, and the block's scope in it; none for the 1.1 GHz product

@@ -1,0 +1,219 @@
+Power recovery at 1.1 GHz, 2026-12-27
+=====================================
+
+This record covers the first builds of the low-power build, ``bru_engine_lp``
+and ``bru_tile_lp``: release 1.1's function, built again from the metal
+change's patched sources at 0.909 ns with its power recovered (``make
+signoff-lp``). Trials were built into folders of their own (``make
+LP_ENGINE_BUILD=... LP_ENGINE_SETTINGS=...`` and the same for the tile) with
+four to eight threads, and judged by ``signoff run --only power`` or
+``--only power,slack`` with the trial's folders named by ``-D``. Sign-off was
+1.6d. Power is sign-off's, in its workload at the typical corner; setup and
+hold are sign-off's unless marked as the layout flow's. The low-power build
+is not signed off yet; what stands open is listed at the end.
+
+Power split of release 1.1
+--------------------------
+
+``make power-split-1.1`` runs ``scripts/power_split.py`` on release 1.1's
+sign-off reports of ``bru_engine_eco`` and ``bru_tile_metal_eco``. It sorts
+every instance of sign-off's per-instance power file into a class by its
+cell and its place in the netlist, and checks that the rows add up to
+sign-off's logic power (power less macro power) within 0.5%. It was seen to
+fail on each of its bad inputs (``tests/test_power_split.py``). Engine, 19.05
+mW in all (internal 7.16, switching 5.88, leakage 0.008; clock 2.09,
+sequential 4.50, combinational 6.18, RAMs and their pins 6.27):
+
+================================ ====== ========= ========== ======== ======
+class                            cells  internal  switching  total    share
+================================ ====== ========= ========== ======== ======
+flip-flops                       3,103  3.806     0.692      4.500    35.2%
+multipliers and reductions       9,271  1.541     2.031      3.575    28.0%
+data path, other                 8,028  0.911     1.625      2.539    19.9%
+clock buffers                    295    0.747     1.100      1.848    14.5%
+clock gates                      35     0.100     0.147      0.247    1.9%
+hold buffers, scan links         278    0.033     0.010      0.043    0.3%
+hold buffers, key inputs         188    0.012     0.003      0.016    0.1%
+hold buffers, other              305    0.010     0.002      0.012    0.1%
+hold buffers, RAM inputs         40     0.000     0.000      0.001    0.0%
+logic                                                        12.780   100%
+================================ ====== ========= ========== ======== ======
+
+Tile after the metal change, 103.24 mW in all, of which 76.21 mW are the four
+engines' own runs, 16.0 mW the tile's RAMs and 0.78 mW the switching at their
+pins; the top's logic takes 10.25 mW:
+
+================================ ====== ========= ========== ======== ======
+class                            cells  internal  switching  total    share
+================================ ====== ========= ========== ======== ======
+flip-flops                       6,133  4.911     0.366      5.279    51.5%
+clock buffers                    597    1.071     1.827      2.898    28.3%
+data path, other                 11,150 0.315     0.996      1.313    12.8%
+modular reductions               8,711  0.242     0.302      0.550    5.4%
+hold buffers, other              450    0.048     0.013      0.061    0.6%
+hold buffers, scan links         1,311  0.041     0.012      0.053    0.5%
+clock gates                      43     0.040     0.009      0.049    0.5%
+hold buffers, key inputs         226    0.037     0.008      0.046    0.4%
+hold buffers, RAM inputs         22     0.000     0.001      0.001    0.0%
+logic                                                        10.249   100%
+================================ ====== ========= ========== ======== ======
+
+The engine's multipliers are the cells in the fan-in of the registers of
+``u_even.u_mul`` and ``u_odd.u_mul``. The top has no multiplier; its modular
+reductions are the fan-in of the spine adder's, the accumulator's sum and the
+decomposer's difference registers. A hold buffer is grouped by where its
+chain starts (a key port, through at most one port buffer) and where it ends
+(a RAM pin, a scan input). The per-instance file showed 2,479 of the top's
+flops clocked in every cycle with outputs that never switch, 1.58 mW in all.
+
+Engine
+------
+
+The flip-flops' clock power is fixed by their number, since the engine's RTL
+stays as released. The trials went after the clock buffers and the data
+path, in that order, each a whole build from synthesis:
+
+========================================================== ======== =========================================
+trial                                                      power mW note
+========================================================== ======== =========================================
+BUFx4 leaves, no recovery (density 0.60)                   18.671   clock buffers 1.848 to 1.688 mW
+the same, the router's own power recovery at 15 ps         18.634   setup +21.4, hold +9.7 ps
+the same at 5 ps                                           18.632   862 to 1,938 cells resized
+leaves aimed at 45 ps of slew                              18.925   insertion 45 ps later; dropped
+BUFx5, BUFx3 or BUFx6f leaves in larger clusters           18.695 to clock buffers 1.745 to 1.935 mW; dropped
+                                                           18.859
+the workload's port activity priced in place and repair    18.616
+density 0.65, 0.70, 0.75, 0.80                             18.660,  data path down 0.2 mW from 0.70 on, clock
+                                                           18.434,  buffers up 0.1 mW
+                                                           18.367,
+                                                           18.599
+density 0.70 without the port activity                     18.791
+the router's recovery with the small drives freed          --       taken back whole at every margin tried
+own downsizing at 12 ps with small drives, density 0.75    17.820   setup +18.4, hold +6.6 ps
+the same at density 0.70 (kept)                            17.846   setup +16.2, hold +9.8 ps
+========================================================== ======== =========================================
+
+Leaves of BUFx4 take a third less internal power than the BUFx6f that the
+tree builder chose and half its input capacitance; the tree builder gives
+them fewer sinks each (7.3 against 13.1), and the clock buffers still came
+out 0.16 mW lower. The flops' clock power barely moves with slew, and the
+clock pins' slew stayed at 40 ps at TT against a limit of 60 ps. Larger
+leaves or larger clusters cost more than they saved. Denser placement
+shortened the data path's wires. The router's own power recovery resized
+under 2,000 cells in one step and took the whole step back when it cost
+slack, so it recovered little; with the small drives freed it was taken back
+every time. ``flow/power_recovery.tcl`` now downsizes cell by cell on the
+routed database: each cell off the critical paths, most slack first, takes
+the smallest master of its function and threshold voltage that keeps 12 ps
+of setup on every path through it, the small drives (``*xp*``) being free
+for this step alone. It then mends slew and load limits, routes the changed
+nets again (10,816), pads hold on the extracted routes where a smaller cell
+broke the 10 ps margin, and routes those nets again. 5,545 cells were
+downsized in the kept build.
+
+Power from run to run moved by about 0.1 to 0.2 mW with the placement, so a
+remedy that moved the figure by less was not judged on one run. The power
+test (the engine's ports in the workload, 2,048 cycles from cycle 5,782,
+about three quarters butterflies as in the whole run) lowered the data path
+by 0.18 mW at density 0.70 and was kept.
+
+``bru_engine_lp`` (``make signoff-engine-lp``, eight threads) signed off with
+every item but ``record`` passing, which waits for the record run: 17.85 mW,
+setup +16.2 ps, hold +9.8 ps, drop 0.669%. Against release 1.1's ECO'd
+engine, by class:
+
+================================ ========= ========= ========
+class                            1.1 mW    now mW    change
+================================ ========= ========= ========
+flip-flops                       4.500     4.438     -0.062
+multipliers and reductions       3.575     2.903     -0.672
+data path, other                 2.539     2.225     -0.314
+clock buffers                    1.848     1.791     -0.057
+RAM pins                         0.272     0.203     -0.069
+clock gates                      0.247     0.238     -0.009
+hold buffers, all groups         0.072     0.048     -0.024
+logic                            12.780    11.642    -1.138
+engine                           19.05     17.85     -1.21
+================================ ========= ========= ========
+
+The engine's registers are clocked later than in release 1.1 (mean arrival
+217.1 against 203.6 ps at SS, 121.2 against 112.5 ps at FF), from the denser
+placement and the smaller leaves.
+
+Tile
+----
+
+The top's patch (``lowpower/top_clock_gates.patch``) gates 506 flops behind
+17 clock gates of the wrapper: the engine ports' twiddle and modulus copies,
+the modulus copies of the decomposer, spine adder and accumulator, the
+register file's twiddle, modulus and step registers, the register bridge's
+request and read data, and five of the sequencer's registers. Copies of a
+value that changes only on a register write load only when it changes
+(enable ``d != q``); registers written under an enable take that enable. Both
+forms keep every register's value cycle for cycle. On the patched copy the
+tile's locked bench passed (``make function-lp``), the step loop stayed at
+10 cycles and the step at 7,169 cycles, and the four-state check passed.
+Sign-off's mutants on the patched copy caught 25 of 30 in the full draw
+(83.3%, the limit is 85%) and 20 of 20 in the control draw. Four survivors
+also survive in release 1.1's tile; the fifth, a bank RAM's read enable held
+at 1 in an engine, came into the draw with the changed netlist and is
+power-only. No drawn mutant of the new gate logic survived. The bench is
+locked, so this stays a miss to be listed.
+
+A tile with BUFx4 leaves and the clock gates moved to the middle of their
+registers took 9.24 mW in the top's logic against 10.25 (flip-flops -0.65,
+clock buffers -0.41 mW), but its register tree came out at a mean of 336 ps
+at SS, later than release 1.1's 325.3 ps. The tile's tree then became the
+open problem:
+
+=================================================== ============ ======== ======= ========== ==============
+tile trial                                          mean SS, FF  setup    hold    power mW   flat func
+=================================================== ============ ======== ======= ========== ==============
+release 1.1's tree settings                         349.3, --    --       --      --         --
+the same, gates in the middle of their registers    374.0, 206.9 --       --      --         --
+LVT BUFx12f beside RVT, one RVT root delay buffer   316.6, 188.9 --       --      --         --
+LVT BUFx12f beside RVT, no delay                    283.1, 171.5 -21.1    +6.6    98.39      --
+the same, key inputs padded again after routing     283.3, 171.6 +15.5    +4.9    98.40      -35.4
+RVT tree, key inputs padded again after routing     349.3, 195.7 +20.0    +4.8    97.88      +16.1
+all-LVT tree, key inputs padded again               270.5, 164.7 +22.0    +4.3    97.79      -2.9
+the same, one RVT BUFx4 root delay                  305.1, 183.1 +21.8    +4.3    98.08      -10.5
+the same, one LVT BUFx4 root delay, port cells      295.4, 179.4 +20.3    +7.7    97.98      +9.8
+held in the recovery (kept)
+=================================================== ============ ======== ======= ========== ==============
+
+With release 1.1's tree settings this build's tree is 25 to 50 ps later than
+release 1.1's at SS, because the placement of the changed netlist differs;
+with the 1.1 pins copied, the tree builder's own estimate was 355 ps against
+336 ps for the same netlist with pins of its own choosing. LVT BUFx12f in
+the upper levels bring the tree 65 ps earlier, but their delay grows less
+from FF to SS than the RVT leaves', so the registers spread differently at
+the two corners, and the flat timing, which counts both corners from one
+reference register, failed on the key inputs and on the result port's
+``res_ready``. With every level in LVT that spread is one threshold
+voltage's, and the flat misses fell to the ``res_ready`` paths alone
+(-2.9 ps), whose inverter and OAI21 the top's recovery had downsized because
+the tile's own timing showed slack there. The kept tile holds the cells
+between the ports and their registers out of the recovery (1,311 cells) and
+delays the tree at its root by one LVT BUFx4, which brings the top's
+registers 25 ps nearer the engines' (the engines' registers stand +70 ps
+from their ports' at SS against +24 ps in release 1.1, because the engine's
+own tree is later) and leaves the tree's mean 0.2 ps inside release 1.1's at
+FF. The flat key inputs read +9.8 ps (func, SS) and +7.7 ps (hold, FF).
+
+The project's flow scripts changed for this build only where a build's
+settings ask for it. Release 1.1's engine and tile and release 1.2's engine
+were rebuilt in scratch folders from this work's flow and equalled their
+released DEF and GDS files byte for byte (SHA-256 against
+``runs/release-1.1-layouts.sha256`` and ``runs/release-1.2-layouts.sha256``).
+The grade's tile was not rebuilt.
+
+Open
+----
+
+- The tile is not closed: no build has met both the tree insertion of
+  release 1.1 at SS and FF and the flat timing at 0 or better.
+- The tile's mutants fall to 83.3% on the patched copy (above).
+- Neither configuration has its ``runs/signoff.csv`` row yet, so both fail
+  ``record`` until the record run.
+- The release run of 1.3, the hand-off folders, the integration notes and the
+  README's release section are not done.
