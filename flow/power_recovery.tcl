@@ -281,6 +281,7 @@ foreach name [dict keys $masters_before] {
     incr resized
   }
 }
+set added [expr {[llength [$block getInsts]] - $cells_before}]
 lassign [route_changes recovery] rerouted markers
 puts "recover.tcl: $resized cells resized, $rerouted nets routed again, $markers router violations left"
 
@@ -290,9 +291,9 @@ set cells_before_hold [llength [$block getInsts]]
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin {*}$::env(PNR_HOLD_MISSED_ONLY)
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before_hold}]
+incr added $hold_cells
 lassign [route_changes recovery_hold] hold_rerouted markers
 puts "recover.tcl: $hold_cells hold buffers added, $hold_rerouted nets routed again, $markers router violations left"
-set added [expr {[llength [$block getInsts]] - $cells_before}]
 
 # Report the extracted routes
 report_clock_tree $out/tree_route.rpt

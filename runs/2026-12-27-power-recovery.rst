@@ -207,13 +207,69 @@ released DEF and GDS files byte for byte (SHA-256 against
 ``runs/release-1.1-layouts.sha256`` and ``runs/release-1.2-layouts.sha256``).
 The grade's tile was not rebuilt.
 
+Sign-off of both levels
+-----------------------
+
+After the trials the recovery also holds a smaller cell's output edge to
+160 ps at SS in the tile: the first full run of ``bru_tile_lp`` failed
+``electrical`` on eight pins of nets that BUFx2 drove to the key buffer's
+RAMs (375 ps against the 320 ps limit), which the nets reached once routed
+again. The run was stopped before it ended, and the tile was built again.
+
+``make signoff-engine-lp SIGNOFF_RECORD=--record`` and ``make
+signoff-tile-lp SIGNOFF_RECORD=--record`` (four threads in the layout, eight
+jobs in sign-off) gave:
+
+* ``SIGNOFF PASS bru_engine_lp: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record``
+* ``SIGNOFF FAIL bru_tile_lp (not signed off): 29 passed; failed: mutants;
+  not applicable: antenna, rebuilt, faults, record``. The mutant miss (83.3%,
+  above) now stands in ``signoff/pending``, so the configuration's verdict
+  becomes SIGNOFF OPEN, not PASS.
+
+``make checks-lp`` passed: SLVT 0.00% at both levels, step loop 10 cycles,
+four-state and scan shift on both levels, the engine's power rule in all 11
+runs at 0.909 ns, both floorplan checks with their spares, the RAM power of
+both levels, flat timing func +9.96 ps setup (SS) and +8.60 ps hold (FF),
+shift +631.8 and +8.60 ps, scan links +9.8 ps (engine), +10.1 ps (tile) and
++9.8 ps (flat).
+
+======================================== ========================= =========================
+figure                                   release 1.1               low-power build
+======================================== ========================= =========================
+engine power                             19.05 mW                  17.85 mW (goal 18.40)
+engine setup, hold                       +30.7, +9.2 ps            +16.2, +9.8 ps
+engine drop                              0.666%                    0.669%
+engine cells at synthesis                18,487                    18,487
+engine clock buffers, leaves             295                       448
+engine hold buffers, key, RAM, scan,     188, 40, 278, 305         183, 50, 299, 295
+other
+tile power                               103.24 mW                 98.00 mW (goal 100.1)
+top logic power                          10.25 mW                  9.77 mW
+tile setup, hold                         +28.1, +7.5 ps            +19.6, +8.6 ps
+tile drop                                1.52%                     1.42%
+top cells at synthesis                   22,322                    22,745
+top clock buffers, clock gates           597, 43                   576, 60
+top hold buffers, key, RAM, scan, other  226, 22, 1,311, 450       328, 27, 1,107, 576
+tile tree mean, SS and FF                325.3, 179.6 ps           295.6, 179.5 ps
+key input registers less the mean, SS    -2.6 to +6.5 ps           -0.8 to +12.2 ps
+key input registers less the mean, FF    -4.8 to +2.2 ps           -1.3 to +13.2 ps
+flat func setup, hold                    +12.1, +7.4 ps            +9.96, +8.60 ps
+step cycles                              7,169                     7,169
+======================================== ========================= =========================
+
+The top's power fell by 0.48 mW: the flip-flops by 0.62 mW from the new
+gates, while the hold buffers outside the key, RAM and scan groups rose by
+0.15 mW (576 against 450) and the RAM pins by 0.06 mW. The tile's total fell
+mostly with the engines (4 x 1.21 mW). The release 1.1 column's engine
+figures are the ECO'd engine's and the tile's the metal change's, from the
+release 1.2 run, which rebuilt them byte for byte.
+
 Open
 ----
 
-- The tile is not closed: no build has met both the tree insertion of
-  release 1.1 at SS and FF and the flat timing at 0 or better.
-- The tile's mutants fall to 83.3% on the patched copy (above).
-- Neither configuration has its ``runs/signoff.csv`` row yet, so both fail
-  ``record`` until the record run.
-- The release run of 1.3, the hand-off folders, the integration notes and the
-  README's release section are not done.
+- The tile's mutants fall to 83.3% on the patched copy, listed in
+  ``signoff/pending``; ``bru_tile_lp`` is therefore not signed off.
+- The tile tree's mean at FF is 0.1 ps inside release 1.1's.
+- The release run of 1.3 from a clean checkout, its hand-off folders, the
+  picture and the README's release table are not done.
