@@ -15,14 +15,16 @@ set pins_from $::env(TILE_PINS_FROM)
 # corners from one register, failed on the key and result inputs. With every
 # level in LVT the spread is that of one threshold voltage. The root delay
 # brings the top's registers nearer the engines' registers, which the
-# engine's own tree clocks later than release 1.1's, and the tree's mean to
-# 295 ps at SS and 179 ps at FF once routed.
+# engine's own tree clocks later than release 1.1's. A BUFx4 there left the
+# routed tree's mean at 298.2 ps at SS but 182.1 ps at FF, later than release
+# 1.1's 179.7 ps; a BUFx6f, which drives the root's load faster, gave a mean
+# 9.8 ps earlier at SS and 5.8 ps earlier at FF on the same tree at placement.
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set ram_clock_buffer BUFx12f_ASAP7_75t_L
 set ram_tap_buffer BUFx6f_ASAP7_75t_L
-set clock_tree_aim 300
-set clock_tree_delay_buffer BUFx4_ASAP7_75t_L
+set clock_tree_aim 290
+set clock_tree_delay_buffer BUFx6f_ASAP7_75t_L
 
 # Repair after routing
 # The key inputs are padded for hold again on the extracted routes, with LVT
