@@ -26,6 +26,15 @@ set ram_tap_buffer BUFx6f_ASAP7_75t_L
 set clock_tree_aim 290
 set clock_tree_delay_buffer BUFx6f_ASAP7_75t_L
 
+# Hold repair on the global routes
+# Only the ends that miss the margin are padded. The repair otherwise kept
+# hold in hand at ends that met it, such as all 256 read outputs of a key
+# buffer RAM with over 100 ps of hold slack: 1,282 buffers at that stage
+# against 149, and 0.24 mW in the hold buffers outside the key, RAM and scan
+# groups against 0.04 mW once routed. The repair after routing keeps its
+# margin in hand, so that sign-off's hold stays as in release 1.1.
+set route_hold_missed_only 1
+
 # Repair after routing
 # The key inputs are padded for hold again on the extracted routes, with LVT
 # buffers and capture registers, as in the 1.2 GHz grade, to release 1.1's

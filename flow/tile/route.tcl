@@ -49,7 +49,7 @@ global_route -start_incremental
 repair_design
 repair_setup
 set cells_after_setup [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}[expr {$route_hold_missed_only ? $::env(PNR_HOLD_MISSED_ONLY) : ""}]
 set hold_cells [expr {[llength [$block getInsts]] - $cells_after_setup}]
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repaired.rpt

@@ -154,6 +154,10 @@ set ram_clock_lead 25
 # ports are timed here by the engine's views and flat timing of the engines'
 # own netlists reads a few ps worse.
 set hold_margin 5
+# The hold repair on the global routes pads only the ends that miss the
+# margin, where a build asks for it; otherwise it also keeps hold in hand at
+# ends that meet it
+set route_hold_missed_only 0
 
 # Power recovery on the routed database, for a low-power build alone: setup
 # slack above the margin goes to smaller cells of the same threshold voltage
