@@ -748,7 +748,10 @@ change, against +28.1 ps at sign-off, because it counts both corners from one
 reference register), and each key input loses about a tenth of any rise in
 the tile tree's insertion to the derates on its two clock paths. The tile
 tree's mean insertion therefore stays no later than release 1.1's at both
-corners.
+corners. It is the mean clock arrival at the tile's registers that ``make
+port-registers`` reads on sign-off's netlist and parasitics of each corner;
+the layout flow's own tree report reads about 1 ps earlier at both corners on
+release 1.1's tile and is not the measure.
 
 Threshold voltage is no remedy. At the typical corner leakage is about a
 nanowatt a cell, so moving every engine cell from LVT to RVT would save under

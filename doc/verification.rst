@@ -196,6 +196,21 @@ Known weaknesses
   each changed cell in the engine by the layout flow's timing, which reads
   the engine some 10 ps worse than sign-off; after the changed nets are
   routed again the flow reads about 5 ps less.
+* The low-power tile's tree was first judged against release 1.1's mean
+  arrival by the layout flow's own tree report, which reads the tile's
+  registers about 1 ps (release 1.1) to 2.5 ps (the low-power build) earlier
+  than ``make port-registers`` on sign-off's parasitics. Judged so, a tile
+  whose tree stood 2.4 ps later than release 1.1's at FF was recorded as
+  0.1 ps inside it. Only the ``port-registers`` reading counts, and the
+  flow's aim for the root delay is a placement estimate that the routed tree
+  does not meet exactly.
+* The router's hold repair keeps hold in hand at ends that already meet the
+  margin unless told to pad only the ends that miss it. In the low-power
+  tile it so padded all 256 read outputs of a key buffer RAM, whose paths
+  had over 100 ps of hold slack, with 1,282 buffers at global route. The
+  build's repair on the global routes now pads only missed ends; the repair
+  after routing still keeps its margin in hand, as in release 1.1, whose
+  layouts were built with both repairs keeping hold in hand.
 
 What sign-off leaves out
 ------------------------

@@ -197,8 +197,18 @@ between the ports and their registers out of the recovery (1,311 cells) and
 delays the tree at its root by one LVT BUFx4, which brings the top's
 registers 25 ps nearer the engines' (the engines' registers stand +70 ps
 from their ports' at SS against +24 ps in release 1.1, because the engine's
-own tree is later) and leaves the tree's mean 0.2 ps inside release 1.1's at
-FF. The flat key inputs read +9.8 ps (func, SS) and +7.7 ps (hold, FF).
+own tree is later). The flat key inputs read +9.8 ps (func, SS) and +7.7 ps
+(hold, FF).
+
+Correction. The tree means in the table above are the layout flow's own, from
+each trial's final tree report (``6_final/tree.rpt``, on the flow's
+extraction). Release 1.1's 325.3 and 179.6 ps are ``make port-registers`` on
+sign-off's parasitics, where the flow's report reads 324.2 and 178.3 ps for
+the same tile. This record first compared the two and found the kept trial
+0.2 ps inside release 1.1's at FF. On sign-off's parasitics (``make
+port-registers PORT_REGISTERS_TILE_OUT=build/signoff/trials/M8``) the kept
+trial reads 297.8 ps at SS and 181.9 ps at FF: 2.3 ps later than release
+1.1's at FF, a miss of the review's row 24.
 
 The project's flow scripts changed for this build only where a build's
 settings ask for it. Release 1.1's engine and tile and release 1.2's engine
@@ -235,7 +245,7 @@ shift +631.8 and +8.60 ps, scan links +9.8 ps (engine), +10.1 ps (tile) and
 +9.8 ps (flat).
 
 ======================================== ========================= =========================
-figure                                   release 1.1               low-power build
+figure                                   release 1.1               first record run
 ======================================== ========================= =========================
 engine power                             19.05 mW                  17.85 mW (goal 18.40)
 engine setup, hold                       +30.7, +9.2 ps            +16.2, +9.8 ps
@@ -251,7 +261,7 @@ tile drop                                1.52%                     1.42%
 top cells at synthesis                   22,322                    22,745
 top clock buffers, clock gates           597, 43                   576, 60
 top hold buffers, key, RAM, scan, other  226, 22, 1,311, 450       328, 27, 1,107, 576
-tile tree mean, SS and FF                325.3, 179.6 ps           295.6, 179.5 ps
+tile tree mean, SS and FF                325.3, 179.6 ps           298.1, 182.0 ps
 key input registers less the mean, SS    -2.6 to +6.5 ps           -0.8 to +12.2 ps
 key input registers less the mean, FF    -4.8 to +2.2 ps           -1.3 to +13.2 ps
 flat func setup, hold                    +12.1, +7.4 ps            +9.96, +8.60 ps
@@ -265,11 +275,112 @@ mostly with the engines (4 x 1.21 mW). The release 1.1 column's engine
 figures are the ECO'd engine's and the tile's the metal change's, from the
 release 1.2 run, which rebuilt them byte for byte.
 
+The tile's root delay
+---------------------
+
+With the tree's mean read on sign-off's parasitics, the signed-off tile
+stood 2.4 ps later than release 1.1's at FF. On that tile's placed and
+repaired tree (``4_cts``), with the flow's placement estimate, the root delay
+buffer was swapped among LVT buffers: BUFx4 gave a mean of 309.6 / 189.0 ps
+(SS / FF), BUFx6f 299.7 / 183.3, BUFx12f 301.3 / 184.4, BUFx3 302.7 / 184.6,
+and the RVT BUFx4 318.5 / 191.9. The BUFx6f drives the root's load fastest,
+so ``lowpower/tile.tcl`` now delays the root by one LVT BUFx6f with an aim of
+290 ps. Trial T6 (the tile built again from floorplan with that setting,
+four threads; the engine rebuilt with it equalled the signed-off engine's
+DEF, ``ef34502b...``) gave, by ``signoff run --only
+power,slack,electrical,clocks`` and the project's checks on it:
+
+============================================ ================ ================
+figure                                       record-run tile  T6
+============================================ ================ ================
+tile power                                   98.00 mW         98.03 mW
+setup, hold at sign-off                      +19.6, +8.6 ps   +20.4, +8.5 ps
+tree mean, SS and FF (``port-registers``)    298.1, 182.0 ps  288.4, 176.5 ps
+key input registers less the mean, SS        -0.8 to +12.2 ps +0.1 to +8.2 ps
+key input registers less the mean, FF        -1.3 to +13.2 ps -0.3 to +9.2 ps
+flat func setup (SS), hold (FF)              +9.96, +8.60 ps  +5.77, +8.49 ps
+flat shift setup (SS)                        +631.8 ps        +635.6 ps
+scan links, engine / tile / flat             +9.8/+10.1/+9.8  +9.8/+10.5/+9.8
+============================================ ================ ================
+
+The flat figure's worst path is now the key input ``key_data[36]`` to its
+capture register (+5.8 ps): a capture register clocked earlier leaves an
+input path less time. The tree's mean is now 3.1 ps inside release 1.1's at
+FF and 36.9 ps at SS. The release run builds and signs off this tile.
+
+Hold padding on the global routes
+---------------------------------
+
+T6's split put 666 of the top's hold buffers, 0.238 mW, outside the key,
+RAM and scan groups, against 450 and 0.061 mW in release 1.1. Walking each
+chain back to its source (a scratch script on the routed database) found
+256 of them on the read outputs of the key buffer RAM
+``u_key_buffer.g_ram[3]``, each path with over 100 ps of hold slack at FF
+both at global route (115.3 ps without the buffer) and once routed (134.7
+ps with it); release 1.1's tile has none there. The router's hold repair on
+the global routes had found 101 ends that missed the margin (the worst
+-26.6 ps, scan inputs of the key port) and added 1,282 buffers, because it
+also keeps hold in hand at ends that meet the margin. On T6's tree, the same
+repair with only missed ends padded added 165 buffers, none on a RAM output.
+
+The layout flow gained a setting for that (``route_hold_missed_only``, off
+for releases 1.1 and 1.2), which the low-power tile sets. Trial T7 set it
+for the repair on the global routes; T8 also for the repair after routing:
+
+============================================ ================ ================ ================
+figure                                       T6               T7               T8
+============================================ ================ ================ ================
+hold cells: global route, after routing      1,282, 403       149, 991         149, 161
+hold cells in the final tile                 2,156            1,611            --
+tile power                                   98.03 mW         97.82 mW         97.76 mW
+setup, hold at sign-off                      +20.4, +8.5 ps   +20.8, +8.7 ps   +21.6, +4.3 ps
+top hold buffers, other: cells, mW           666, 0.238       276, 0.039       --
+top hold buffers, scan links: cells, mW      1,163, 0.041     1,000, 0.036     --
+tree mean, SS and FF (``port-registers``)    288.4, 176.5 ps  288.0, 176.2 ps  --
+key input registers less the mean, SS        +0.1 to +8.2 ps  -0.2 to +6.6 ps  --
+key input registers less the mean, FF        -0.3 to +9.2 ps  -0.4 to +8.2 ps  --
+flat func setup (SS), hold (FF)              +5.77, +8.49 ps  +7.00, +8.65 ps  --
+============================================ ================ ================ ================
+
+T8 saved another 0.07 mW but left 4.3 ps of hold at sign-off, under the
+flow's 5 ps margin and release 1.1's +7.5 ps; T7 is kept, and the repair
+after routing keeps its margin in hand.
+
+Second record run
+-----------------
+
+With both tile settings committed (``735fc69``), ``make signoff-lp
+SIGNOFF_RECORD=--record SIGNOFF_JOBS=14`` (four threads in the layout)
+rebuilt the tile, whose DEF and GDS equal T7's byte for byte, signed both
+levels off, ran the project's checks and the power split, and renewed the
+tile's rows of ``runs/signoff.csv`` (the engine's, whose layout is the same,
+came out unchanged):
+
+* ``SIGNOFF PASS bru_engine_lp: 28 passed; not applicable: frozen, antenna,
+  rebuilt, levels, faults, record``
+* ``SIGNOFF OPEN bru_tile_lp (not signed off): 29 passed; open: mutants; not
+  applicable: antenna, rebuilt, faults, record``, mutants 83.3% (25 of 30)
+  in the full draw and 100% in the control draw, the same survivors as
+  before
+
+The tile: 97.82 mW (goal 100.1), the top's logic 9.60 mW, setup +20.8 ps,
+hold +8.7 ps, drop 1.42%, 29,515 placed cells, tree mean 288.0 ps at SS and
+176.2 ps at FF by ``make port-registers`` (release 1.1: 325.3 and 179.6 ps).
+The project's checks passed as before: flat func +7.00 ps setup (SS) and
++8.65 ps hold (FF), shift +635.8 ps, scan links +9.8 ps (engine), +10.3 ps
+(tile) and +9.8 ps (flat), SLVT 0.00%, step loop 10 cycles, four-state and
+scan shift, the RAM power, the floorplan checks and the engine's power rule.
+The release record sets these figures beside release 1.1's.
+
 Open
 ----
 
 - The tile's mutants fall to 83.3% on the patched copy, listed in
   ``signoff/pending``; ``bru_tile_lp`` is therefore not signed off.
-- The tile tree's mean at FF is 0.1 ps inside release 1.1's.
-- The release run of 1.3 from a clean checkout, its hand-off folders, the
-  picture and the README's release table are not done.
+- The first record run's tile tree stood 2.4 ps later than release 1.1's at
+  FF (182.0 against 179.6 ps, both by ``make port-registers`` on sign-off's
+  parasitics; the flow's own report read 179.5 ps, and this record first
+  gave that figure against release 1.1's sign-off one). The kept tile's tree
+  stands 3.4 ps inside it (176.2 ps).
+- The release run of 1.3 from a clean checkout and its hand-off are recorded
+  in ``runs/2026-12-27-release-1.3.rst``.

@@ -98,19 +98,19 @@ bru_tile_eco,wire_length_um,388718
 bru_tile_lp,bench_step_cycles,7169
 bru_tile_lp,bench_steps_from_ns,36657
 bru_tile_lp,bench_steps_to_ns,81350
-bru_tile_lp,cell_area_um2,4507.3
+bru_tile_lp,cell_area_um2,4476.51
 bru_tile_lp,core_area_um2,101084
 bru_tile_lp,die_area_um2,101250
 bru_tile_lp,excepted_endpoints,388
 bru_tile_lp,exceptions,16
-bru_tile_lp,hold_slack_ns,0.008614
+bru_tile_lp,hold_slack_ns,0.008657
 bru_tile_lp,max_delays_ns,0.909
 bru_tile_lp,period_ns,0.909
-bru_tile_lp,power_mw,97.995
-bru_tile_lp,setup_slack_ns,0.019616
+bru_tile_lp,power_mw,97.8242
+bru_tile_lp,setup_slack_ns,0.020831
 bru_tile_lp,synth_cells,22745
 bru_tile_lp,timed_endpoints,28960
-bru_tile_lp,wire_length_um,412148
+bru_tile_lp,wire_length_um,412386
 bru_tile_metal_eco,bench_step_cycles,7169
 bru_tile_metal_eco,bench_steps_from_ns,36657
 bru_tile_metal_eco,bench_steps_to_ns,81350
