@@ -301,27 +301,46 @@ clock gates that it adds in the top hold every register's value as before,
 so nothing is seen differently at the ports. ``make handoff-lp`` writes
 ``build/handoff/bru_engine_lp`` and ``build/handoff/bru_tile_lp``, with the
 same files as release 1.1's level folders and the build's own flat timing
-and scan-link reports in the tile's folder. Take them for a 1.1 GHz
-accelerator where power counts, and ``bru_tile_metal_eco`` with
-``bru_engine_eco`` where a layout already signed off at release 1.1 is
-wanted.
+and scan-link reports in the tile's folder. The engine is signed off; the
+tile is not: its sign-off under the release bars fails one check, mutants
+(83.3% of the tile's draw caught on the build's patched sources, at least
+85%), which ``signoff/pending`` lists and the locked bench cannot mend, and
+its folder's sign-off report carries that verdict. Take them for a 1.1 GHz
+accelerator where power counts and that miss is accepted, and
+``bru_tile_metal_eco`` with ``bru_engine_eco`` where a layout signed off at
+release 1.1 is wanted.
 
-The build differs from release 1.1's layouts as follows:
+The build differs from release 1.1's layouts as follows (release 1.1's ECO'd
+engine and its tile after the metal change against the low-power build, from
+the release 1.3 run, ``runs/2026-12-27-release-1.3.rst``):
 
 ========================================== ================================ ================================
                                            release 1.1                      low-power build
 ========================================== ================================ ================================
-power in sign-off's workload               19.05 mW an engine,              at most 18.40 mW an engine,
-                                           103.24 mW the tile               100.1 mW the tile
+power in sign-off's workload (goal)        19.05 mW an engine,              17.85 mW an engine (18.40),
+                                           103.24 mW the tile               97.82 mW the tile (100.1)
+top's logic power (RAMs and engines        10.25 mW                         9.60 mW
+aside)
+largest classes, engine                    flip-flops 4.50, multipliers     flip-flops 4.44, multipliers
+                                           3.58, other data path 2.54,      2.90, other data path 2.23,
+                                           clock buffers 1.85 mW            clock buffers 1.79 mW
+largest classes, top                       flip-flops 5.28, clock buffers   flip-flops 4.66, clock buffers
+                                           2.90, other data path 1.31 mW    2.89, other data path 1.32 mW
 top clock gates                            43                               60 (17 added by the build's
                                                                             patch)
-top clock tree                             RVT buffers                      LVT buffers, one root delay
+clock buffers, engine and top              295 and 597                      448 and 576
 engine clock leaves                        BUFx6f mostly                    BUFx4
+top clock tree                             RVT buffers                      LVT buffers, one LVT root delay
+top tree's mean clock arrival, SS, FF      325.3 ps, 179.6 ps               288.0 ps, 176.2 ps
+engine registers' mean clock arrival       203.6 ps SS, 112.5 ps FF         217.1 ps SS, 121.2 ps FF
+engine hold buffers: key inputs, RAM       188, 40, 278, 305                183, 50, 299, 295
+inputs, scan links, other
+top hold buffers: key inputs, RAM inputs,  226, 22, 1,311, 450              304, 31, 1,000, 276
+scan links, other
+key input hold padding                     RVT, at global route             LVT, on the extracted routes
 cells after routing                        as repaired                      downsized off the critical
                                                                             paths; small drives in the
                                                                             engine
-key input hold padding                     RVT, at global route             LVT, on the extracted routes
-engine registers' mean clock arrival       203.6 ps SS, 112.5 ps FF         217.1 ps SS, 121.2 ps FF
 ========================================== ================================ ================================
 
 The engine's views carry its later clock arrival, and the tile's trunk and

@@ -54,3 +54,5 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-27,bru_engine_lp,signoff,runs/2026-12-27-power-recovery.rst,16.2,0.0,9.8,0,0,3000.2
 2026-12-27,bru_tile_lp,signoff,runs/2026-12-27-power-recovery.rst,19.6,0.0,8.6,0,0,4435.6
 2026-12-27,bru_tile_lp,record signoff,runs/2026-12-27-power-recovery.rst,20.8,0.0,8.7,0,0,4476.5
+2026-12-27,bru_engine_lp,release signoff,runs/2026-12-27-release-1.3.rst,16.2,0.0,9.8,0,0,3019.6
+2026-12-27,bru_tile_lp,release signoff,runs/2026-12-27-release-1.3.rst,20.8,0.0,8.7,0,0,4476.5
