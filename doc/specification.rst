@@ -791,6 +791,11 @@ differences:
   one buffer, so that its mean insertion stays no later than release 1.1's
   at SS and FF. Its key inputs are padded for hold again after routing, with
   LVT buffers and capture registers, as in the 1.2 GHz grade.
+* The top's hold repair on the global routes pads only the ends that miss
+  its margin. Release 1.1's repair also kept hold in hand at ends that met
+  it; in this build that padded a key buffer RAM's 256 read outputs, whose
+  paths had over 100 ps of hold slack. The repair after routing still keeps
+  its margin in hand.
 
 The build's configurations, settings and patch (``lowpower/``) are kept
 apart from releases 1.1 and 1.2, and the make that builds it names them on
