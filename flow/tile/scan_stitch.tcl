@@ -6,7 +6,9 @@
 # along bands from south to north, east and west in turn, and every chain runs
 # from its scan_in bit to its scan_out bit. Each synchronizer's second stage
 # follows its first in the chain, so that in shift mode the first stage still
-# feeds that one flop alone, and no chain ends on a first stage.
+# feeds that one flop alone, and no chain ends on a first stage. A build that
+# sets scan_engine_segments stitches the core clock's chains in
+# scan_segments.tcl instead, behind the engines' chains.
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -84,6 +86,50 @@ proc remove_unread {net} {
   odb::dbNet_destroy $net
 }
 
+# Link a chain's flops from a net to its scan_out port and return the number
+# of links delayed between clock gates
+proc stitch_chain {chain members previous link_buffer} {
+  set block [ord::get_db_block]
+  set scan_out [$block findBTerm "scan_out\[$chain\]"]
+  set previous_driver ""
+  set delayed 0
+  foreach name $members {
+    set inst [$block findInst $name]
+    set si [$inst findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      $si disconnect
+    }
+
+    # Delay a link between two clock gates, whose branches can differ by
+    # 50 ps at the fast corner, more than hold repair on the global routes
+    # reliably recovers
+    set driver [clock_driver $inst]
+    if {$previous_driver ne "" && $driver ne $previous_driver} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $link_buffer] "scan_link_buffer_$name"]
+      set delayed_net [odb::dbNet_create $block "scan_link_$name"]
+      [$buffer findITerm A] connect $previous
+      [$buffer findITerm Y] connect $delayed_net
+      set location [$inst getLocation]
+      $buffer setLocation [lindex $location 0] [lindex $location 1]
+      $buffer setPlacementStatus PLACED
+      set previous $delayed_net
+      incr delayed
+    }
+    $si connect $previous
+    set previous [pin_net $inst QN]
+    set previous_driver $driver
+  }
+
+  # Take the output port off its constant and onto the last flop
+  set tied [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+  if {$tied ne "NULL"} {
+    remove_unread $tied
+  }
+  return $delayed
+}
+
 # Collect the scan flops with their centres, by clock
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
@@ -101,7 +147,17 @@ foreach clock [array names flops] {
   }
 }
 
+# A build may end each engine chain with a segment of top flops, which
+# stitches the core clock's chains apart from the loop below
+set stitched_clocks {}
+if {$scan_engine_segments} {
+  source [file dirname [info script]]/scan_segments.tcl
+}
+
 dict for {clock chains} $scan_chains {
+  if {$clock in $stitched_clocks} {
+    continue
+  }
   if {![info exists flops($clock)]} {
     error "scan_stitch.tcl: no scan flops on $clock"
   }
@@ -171,42 +227,7 @@ dict for {clock chains} $scan_chains {
       set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $previous
     }
-    set previous_driver ""
-    set delayed 0
-    foreach name $members_of_chain {
-      set inst [$block findInst $name]
-      set si [$inst findITerm SI]
-      if {[$si getNet] ne "NULL"} {
-        $si disconnect
-      }
-
-      # Delay a link between two clock gates, whose branches can differ by
-      # 50 ps at the fast corner, more than hold repair on the global routes
-      # reliably recovers
-      set driver [clock_driver $inst]
-      if {$previous_driver ne "" && $driver ne $previous_driver} {
-        set buffer [odb::dbInst_create $block [$db findMaster $scan_link_buffer] "scan_link_buffer_$name"]
-        set delayed_net [odb::dbNet_create $block "scan_link_$name"]
-        [$buffer findITerm A] connect $previous
-        [$buffer findITerm Y] connect $delayed_net
-        set location [$inst getLocation]
-        $buffer setLocation [lindex $location 0] [lindex $location 1]
-        $buffer setPlacementStatus PLACED
-        set previous $delayed_net
-        incr delayed
-      }
-      $si connect $previous
-      set previous [pin_net $inst QN]
-      set previous_driver $driver
-    }
-
-    # Take the output port off its constant and onto the last flop
-    set tied [$scan_out getNet]
-    $scan_out disconnect
-    $scan_out connect $previous
-    if {$tied ne "NULL"} {
-      remove_unread $tied
-    }
+    set delayed [stitch_chain $chain $members_of_chain $previous $scan_link_buffer]
     puts "scan_stitch.tcl: chain $chain on $clock, [llength $members_of_chain] flops,\
       $delayed links between clock gates delayed, from [lindex $members_of_chain 0] to [lindex $members_of_chain end]"
   }

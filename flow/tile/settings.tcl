@@ -87,6 +87,11 @@ set scan_chains {clk {16 17 18} clk_reg {19}}
 set scan_band 10.0
 set scan_sync_stages {stage1 stage2}
 set scan_link_buffer BUFx2_ASAP7_75t_R
+# A build may end each engine chain with a segment of the top's core clock
+# flops, so that all core clock chains hold the same number within one; the
+# engine's chains hold this many flops each
+set scan_engine_segments 0
+set scan_engine_chain_length 772
 set scan_map {
   DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
