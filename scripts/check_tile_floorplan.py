@@ -11,6 +11,8 @@ import sys
 import traceback
 
 sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
+import netlist  # noqa: E402
+import scan_chains  # noqa: E402
 import spare_check  # noqa: E402
 from check_floorplan import TOLERANCE, Report, read_settings  # noqa: E402
 
@@ -754,6 +756,72 @@ def check_layers(report, design, settings, routing_layers):
                  + f"; {design.power_nets} supply nets in NETS")
 
 
+def chain_range(text):
+    """FIRST-LAST as a pair of chain numbers."""
+    match = re.fullmatch(r"(\d+)-(\d+)", text)
+    if not match or int(match.group(1)) > int(match.group(2)):
+        raise argparse.ArgumentTypeError(f"'{text}' is not FIRST-LAST")
+    return int(match.group(1)), int(match.group(2))
+
+
+def check_chains(report, tile_path, engine_path, balanced):
+    """Every tile chain from scan_in[c] to scan_out[c] through the engines' own
+    chains, and a range of chains within two flops of each other."""
+    try:
+        modules = netlist.read(engine_path)
+        if ENGINE not in modules:
+            raise scan_chains.ChainError(f"no module {ENGINE} in {engine_path}")
+        engine = scan_chains.Block(modules[ENGINE], {})
+        modules = netlist.read(tile_path)
+        if "bru_tile" not in modules:
+            raise scan_chains.ChainError(f"no module bru_tile in {tile_path}")
+        top = scan_chains.Block(modules["bru_tile"], {ENGINE: engine})
+    except (OSError, netlist.NetlistError, scan_chains.ChainError) as problem:
+        report.check("scan chains read", False, str(problem))
+        return
+    ranges = {port: top.module.ranges.get(port) for port in ("scan_in", "scan_out")}
+    if ranges["scan_in"] is None or ranges["scan_in"] != ranges["scan_out"] or min(ranges["scan_in"]) != 0:
+        report.check("scan chains read", False, f"scan_in {ranges['scan_in']} and scan_out {ranges['scan_out']} "
+                     "are not one bus from bit 0")
+        return
+    chains = max(ranges["scan_in"]) + 1
+    report.check("scan chains read", True, f"{chains} chains, {len(top.block_pins)} {ENGINE} instances")
+
+    # Trace each chain
+    lengths = {}
+    for chain in range(chains):
+        name = f"chain {chain} runs from scan_in[{chain}] to scan_out[{chain}]"
+        try:
+            flops, _, passed = top.trace(chain)
+        except scan_chains.ChainError as problem:
+            report.check(name, False, str(problem))
+            continue
+        via = ", ".join(f"{instance} chain {index}" for instance, index in passed) \
+            or ("top flops alone" if flops else "no flop")
+        report.check(name, bool(flops), f"{len(flops)} flops, through {via}")
+        lengths[chain] = len(flops)
+
+    # Balance of the range
+    if balanced is None:
+        return
+    first, last = balanced
+    name = f"chains {first} to {last} balanced within two flops"
+    if last >= chains:
+        report.check(name, False, f"the tile has {chains} chains")
+        return
+    untraced = [chain for chain in range(first, last + 1) if chain not in lengths]
+    if untraced:
+        report.check(name, False, f"{'chains' if len(untraced) > 1 else 'chain'} {', '.join(map(str, untraced))} "
+                     "not traced")
+        return
+    found = [lengths[chain] for chain in range(first, last + 1)]
+    spread = max(found) - min(found)
+    longest = max(range(first, last + 1), key=lambda chain: lengths[chain])
+    shortest = min(range(first, last + 1), key=lambda chain: lengths[chain])
+    report.check(name, spread <= 2, f"{min(found)} to {max(found)} flops, {spread} apart "
+                 f"(chain {longest} longest, chain {shortest} shortest)")
+
+
 def main():
     platform = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
@@ -763,17 +831,26 @@ def main():
     parser.add_argument("--engine-lef", required=True, help="the engine's abstract")
     parser.add_argument("--tech-lef", default=str(platform / "lef/asap7_tech_1x_201209.lef"))
     parser.add_argument("--lef", action="append", help="LEF files of the cells and RAMs")
+    parser.add_argument("--netlist", help="the tile's stitched netlist, whose scan chains are traced")
+    parser.add_argument("--engine-netlist", help="the engine's stitched netlist, with the engines' own chains")
+    parser.add_argument("--balanced-chains", type=chain_range, metavar="FIRST-LAST",
+                        help="tile chains that must be within two flops of each other")
     spare_check.add_options(parser)
     args = parser.parse_args()
     spare_check.check_options(parser, args)
+    if bool(args.netlist) != bool(args.engine_netlist):
+        parser.error("--netlist and --engine-netlist go together")
+    if args.balanced_chains and not args.netlist:
+        parser.error("--balanced-chains needs --netlist and --engine-netlist")
     lefs = args.lef or [str(platform / "lef" / name) for name in (
         "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
         f"{KEY_RAM[0]}.lef", f"{ACC_RAM[0]}.lef")]
 
     report = Report("check_tile_floorplan")
     print(f"check_tile_floorplan: {args.def_file} against {args.settings}", flush=True)
-    for path in [args.def_file, args.settings, args.interface, args.engine_lef, args.tech_lef] + lefs \
-            + ([args.used_spares] if args.used_spares else []):
+    inputs = [args.def_file, args.settings, args.interface, args.engine_lef, args.tech_lef] + lefs
+    inputs += [path for path in (args.used_spares, args.netlist, args.engine_netlist) if path]
+    for path in inputs:
         if not pathlib.Path(path).is_file():
             report.check(f"input {path}", False, "no such file")
     if report.failures:
@@ -809,6 +886,8 @@ def main():
         check_ports(report, design, settings, ports)
     check_layers(report, design, settings, routing_layers)
     spare_check.run(report, args, args.def_file, lefs + [args.engine_lef], settings)
+    if args.netlist:
+        check_chains(report, args.netlist, args.engine_netlist, args.balanced_chains)
     print(f"check_tile_floorplan: {report.failures} failed", flush=True)
     sys.exit(1 if report.failures else 0)
 

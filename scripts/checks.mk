@@ -129,9 +129,11 @@ check-ram-power-tile:
 # would not see a changed layout.
 LAYOUT_SUMS_1_1 := runs/release-1.1-layouts.sha256
 LAYOUT_SUMS_1_2 := runs/release-1.2-layouts.sha256
+LAYOUT_SUMS_1_3 := runs/release-1.3-layouts.sha256
 LAYOUT_SUMS_BAD := $(CHECKS_BUILD)/layout_sums_bad
 
 .PHONY: check-layout-sums-1.1 test-layout-sums-1.1 check-layout-sums-1.2 test-layout-sums-1.2
+.PHONY: check-layout-sums-1.3 test-layout-sums-1.3
 .PHONY: check-grade-bench test-grade-bench
 
 check-layout-sums-1.1:
@@ -139,6 +141,9 @@ check-layout-sums-1.1:
 
 check-layout-sums-1.2:
 	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_2)
+
+check-layout-sums-1.3:
+	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_3)
 
 # The check with a tile DEF listed as a copy whose version 5.8 reads 5.7:
 # $(call layout_sums_test,TARGET,LIST,DEF)
@@ -165,12 +170,17 @@ test-layout-sums-1.1: | $(BUILD)
 test-layout-sums-1.2: | $(BUILD)
 	$(call layout_sums_test,test-layout-sums-1.2,$(LAYOUT_SUMS_1_2),build/bru_tile_1200/6_final/bru_tile.def)
 
-# Bench entries of the 1.2 GHz grade's design files against the locked
-# design files of the layouts that the grade starts from
+test-layout-sums-1.3: | $(BUILD)
+	$(call layout_sums_test,test-layout-sums-1.3,$(LAYOUT_SUMS_1_3),build/bru_tile_lp/6_final/bru_tile.def)
+
+# Bench entries of the 1.2 GHz grade's, the low-power build's and the scan
+# build's design files against the locked design files of the layouts that
+# each starts from
 GRADE_BENCH_PAIRS := --pair designs/bru_engine_1200.json designs/bru_engine_eco.json \
 	--pair designs/bru_tile_1200.json designs/bru_tile_metal_eco.json \
 	--pair designs/bru_engine_lp.json designs/bru_engine_eco.json \
-	--pair designs/bru_tile_lp.json designs/bru_tile_metal_eco.json
+	--pair designs/bru_tile_lp.json designs/bru_tile_metal_eco.json \
+	--pair designs/bru_tile_scan.json designs/bru_tile_metal_eco.json
 GRADE_BENCH_BAD := $(CHECKS_BUILD)/grade_bench_bad
 grade_bench_drop_run = import json; design = json.load(open("designs/$(1).json")); \
 	design["bench"]["plusargs"].pop(); json.dump(design, open("$(GRADE_BENCH_BAD)/$(1).json", "w"), indent=2)
@@ -178,11 +188,11 @@ grade_bench_drop_run = import json; design = json.load(open("designs/$(1).json")
 check-grade-bench:
 	python3 scripts/check_grade_bench.py $(GRADE_BENCH_PAIRS)
 
-# The check on copies of the tile grade's and the low-power tile's design
-# files, each without its last run
+# The check on copies of the tile grade's, the low-power tile's and the scan
+# tile's design files, each without its last run
 test-grade-bench: | $(BUILD)
 	@rm -rf $(GRADE_BENCH_BAD) && mkdir -p $(GRADE_BENCH_BAD)
-	@for design in bru_tile_1200 bru_tile_lp; do \
+	@for design in bru_tile_1200 bru_tile_lp bru_tile_scan; do \
 	  python3 -c '$(call grade_bench_drop_run,'"$$design"')' || exit 1; \
 	  if python3 scripts/check_grade_bench.py --pair $(GRADE_BENCH_BAD)/$$design.json designs/bru_tile_metal_eco.json \
 	    > $(GRADE_BENCH_BAD)/$$design.log; then \
@@ -205,9 +215,15 @@ TILE_FLOORPLAN_CHECK = python3 scripts/check_tile_floorplan.py --settings flow/t
 # grade names its patched copy
 TILE_INTERFACE ?= doc/interface.rst
 
+# Scan chain options of a build that balances its chains: the tile's and the
+# engine's netlists and the chains within two flops of each other (make
+# TILE_FLOORPLAN_CHAINS="--netlist T.v --engine-netlist E.v --balanced-chains 0-18");
+# none for the released tiles
+TILE_FLOORPLAN_CHAINS ?=
+
 check-floorplan-tile:
 	$(TILE_FLOORPLAN_CHECK) --interface $(TILE_INTERFACE) --def $(TILE_BUILD)/6_final/bru_tile.def \
-	  --engine-lef $(ENGINE_VIEW_DIR)/bru_engine.lef --spares final
+	  --engine-lef $(ENGINE_VIEW_DIR)/bru_engine.lef --spares final $(TILE_FLOORPLAN_CHAINS)
 
 check-floorplan-tile-eco:
 	$(TILE_FLOORPLAN_CHECK) --interface doc/interface.rst --def $(ECO_TILE_BUILD)/6_final/bru_tile.def \
@@ -234,6 +250,14 @@ TILE_FLOORPLAN_BAD := engine_orientation:u_engine2.rotation wide_channel:west.ch
 tile_floorplan_case = $(TILE_FLOORPLAN_CHECK) --interface $(TILE_FLOORPLAN_CASES)/tile_interface.rst \
 	--engine-lef $(TILE_FLOORPLAN_CASES)/tile_engine.lef --def $(TILE_FLOORPLAN_CASES)/tile_$(1).def --spares final
 
+# The good tile with the chains of a small tile and engine netlist, made by
+# make_tile_chains.py in the same folder, and bad copies of the tile netlist
+TILE_CHAINS_BAD := long:chains.0.to.18.balanced.within.two.flops:.5.to.8.flops,.3.apart \
+	cut:chain.17.runs.from.scan_in.17..to.scan_out.17.:.bru_tile.chain.17:.c17_q0.reaches.nothing \
+	cut:chains.0.to.18.balanced.within.two.flops:.chain.17.not.traced
+tile_chains_case = $(call tile_floorplan_case,good) --engine-netlist $(TILE_FLOORPLAN_CASES)/tile_chains_engine.v \
+	--netlist $(TILE_FLOORPLAN_CASES)/tile_chains_$(1).v --balanced-chains 0-18
+
 test-floorplan-tile:
 	@output=$$($(call tile_floorplan_case,good) 2>&1) \
 	  || { echo "$$output" | grep FAIL; echo "test-floorplan-tile: FAIL the good tile failed"; exit 1; }; \
@@ -245,7 +269,18 @@ test-floorplan-tile:
 	  echo "$$output" | grep -E "^check_tile_floorplan: FAIL .*$$pattern" || { echo "$$output" | tail -5; \
 	    echo "test-floorplan-tile: FAIL the bad input '$$input' failed without a FAIL line on $$pattern"; exit 1; }; \
 	done
-	@echo "test-floorplan-tile: PASS the good tile passes and all $(words $(TILE_FLOORPLAN_BAD)) bad inputs fail"
+	@output=$$($(call tile_chains_case,good) 2>&1) \
+	  || { echo "$$output" | grep FAIL; echo "test-floorplan-tile: FAIL the good tile with its chains failed"; exit 1; }; \
+	echo "$$output" | grep -E "balanced|failed$$"
+	@for pair in $(TILE_CHAINS_BAD); do \
+	  input=$${pair%%:*}; pattern=$${pair#*:}; \
+	  if output=$$($(call tile_chains_case,$$input) 2>&1); then \
+	    echo "test-floorplan-tile: FAIL the bad chains '$$input' passed"; exit 1; fi; \
+	  echo "$$output" | grep -E "^check_tile_floorplan: FAIL .*$$pattern" || { echo "$$output" | tail -5; \
+	    echo "test-floorplan-tile: FAIL the bad chains '$$input' failed without a FAIL line on $$pattern"; exit 1; }; \
+	done
+	@echo "test-floorplan-tile: PASS the good tile passes with and without its chains and all" \
+	  "$(words $(TILE_FLOORPLAN_BAD) $(TILE_CHAINS_BAD)) bad cases fail"
 
 # Flat timing of the tile with its engines, one session a mode:
 # $(call flat_timing,MODE,SDC,OUT_DIR)
