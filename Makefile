@@ -289,7 +289,7 @@ early-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
 
 # Tile synthesis with each engine as a macro of its slow view, which the
 # routed engine must give first, so that a clean checkout builds the same tile
-TILE_BOX_LIBS := $(ENGINE_BUILD)/views/bru_engine_ss.lib
+TILE_BOX_LIBS ?= $(ENGINE_BUILD)/views/bru_engine_ss.lib
 
 $(TILE_BUILD)/stamps/synth: FORCE $(TILE_RTL) $(TILE_FLOW_SDC) tools/synth.tcl tools/tools.mk $(TILE_RAM_LIBS) $(TILE_BOX_LIBS) | $(BUILD)
 	$(call content_stamp,$^,$(DONT_USE) $(SLOW_CELL_LIBS) $(THREADS) $(SYNTH_VERSION))
@@ -335,7 +335,7 @@ ci-checks: check-slvt-engine check-step-loop check-x-engine check-x-tile check-x
 
 # Everything of the above that a landing must pass; the own checks run in a
 # second make, which finds the netlists that the flow has just written
-ci: test model-check function-engine function-tile function-metal function-1200 function-lp ci-flow early-engine early-tile-synth
+ci: test model-check function-engine function-tile function-metal function-1200 function-lp function-scan ci-flow early-engine early-tile-synth
 	$(MAKE) ci-checks
 
 # Reference model self-checks and the engine's unit benches
@@ -496,3 +496,7 @@ handoff-eco: $(ECO_ENGINE_HANDOFF) $(ECO_TILE_HANDOFF) $(FLAT_HANDOFF) $(FLAT_EC
 	$(call handoff_sums,$(HANDOFF)/flat)
 	$(call handoff_folder,$(HANDOFF)/bru_tile_metal_eco,$(METAL_HANDOFF) $(FLAT_METAL_HANDOFF))
 	$(call handoff_sums,$(HANDOFF)/bru_tile_metal_eco)
+
+# The balanced-scan build of the 1.1 GHz tile (release 1.4), whose hand-off
+# rule reads the hand-off lists above
+-include balanced_scan/balanced_scan.mk

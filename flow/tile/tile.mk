@@ -102,7 +102,7 @@ finish-tile: $(TILE_BUILD)/6_final/bru_tile.odb
 
 # Tile GDS: the final DEF streamed with the kit's cell layouts, the engine
 # left empty, and then the engine's own GDS put into its cell
-ENGINE_GDS := $(ENGINE_BUILD)/6_final/bru_engine.gds
+ENGINE_GDS ?= $(ENGINE_BUILD)/6_final/bru_engine.gds
 
 $(TILE_BUILD)/stamps/gds: FORCE $(TILE_BUILD)/6_final/bru_tile.odb scripts/merge_gds.py scripts/merge_block_gds.py \
 		$(KLAYOUT_TECH) $(CELL_GDS) $(ENGINE_GDS)
