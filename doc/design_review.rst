@@ -3,8 +3,9 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan, and again later from the requirements and
-the plan alone. The plans of releases 1.1 and 1.2 had reviews of their own,
-given in the last two sections. Each finding below is a case worked through
+the plan alone. The plans of releases 1.1, 1.2, 1.3, 1.3.1 and 1.4 had
+reviews of their own, given in the last five sections. The plan for release
+1.3.1 was withdrawn. Each finding below is a case worked through
 the plan that fails, with the fix that the specification now carries and the
 test or run that covers it. A row whose cover is "open" has no test yet and
 is listed as a miss in the README.
@@ -404,3 +405,146 @@ release 1.2 review, and are rows 24 to 27 of the plan's own table.
        are kept.
      - the per-group hold-buffer counts before and after in the run record;
        sign-off hold of both levels
+
+Review of the release 1.3.1 plan
+--------------------------------
+
+These findings come from the review of the plan for release 1.3.1, which
+dealt with the low-power tile's mutant score and was withdrawn. They are
+numbered on from the release 1.3 review, and are rows 28 to 32 of the plan's
+own table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 32
+     - The plan raised sign-off's ``patience`` setting so that undecided
+       proofs and unfinished set-aside analyses of the low-power tile's
+       mutants could finish. Sign-off's help counts a proof still undecided
+       after about a minute as a survivor, which is a verdict and not a
+       time-out, and ``patience`` only multiplies the time-outs at which a
+       tool is stopped. The release draw would give 25 of 30 again, and the
+       reason given beside the setting would be untrue.
+     - high
+     - No ``patience`` step. The miss stays listed.
+     - the release 1.3 run record (25 of 30)
+   * - 33
+     - A ``tool:`` reason would rest on the mutants table, which gives
+       "survived" for all five. Two survivors are redundant only under
+       reachable inputs, which a proof over any inputs with instances cut out
+       cannot use, and one pending row covers all five, so the prefix would
+       lay the whole score on the command.
+     - medium
+     - The row keeps its plain reason, without the ``tool:`` prefix.
+     - the row in ``signoff/pending``
+   * - 34
+     - An extra bench counts only outside the release bars. One that caught a
+       survivor would leave the pending row with nothing failing in the
+       record runs, which the command rejects, while the release still reads
+       25 of 30.
+     - medium
+     - No extra bench in the low-power tile's configuration while the bench
+       is locked.
+     - the record and release runs of ``bru_tile_lp``
+   * - 35
+     - ``make signoff-lp`` runs its checks only after both sign-offs pass, so
+       a checksum check of release 1.3's layouts added there would never run
+       while the tile fails.
+     - medium
+     - The low-power layouts' sums are checked ahead of the sign-offs, from
+       release 1.4 on.
+     - that check in the release 1.4 run, which ``make
+       test-layout-sums-1.3`` must show failing once
+   * - 36
+     - Extra bench files beside the tile bench would be copied by the metal
+       change's rule into the sources of three released benches, where the
+       lock does not see them.
+     - low
+     - No file is added where the copy rule of a released build reads.
+     - the lock check and the released builds' checksum checks
+
+The review also checked the following and found them sound. The plan
+changed no seed, mutant keep list, RTL or bench. The ``*`` row of the locked
+pending list allows the project's row, and the mutant score is not a
+recorded figure.
+
+The low-power tile's miss stays listed, 25 of 30 caught against the 85%
+needed. Its five survivors change no output at the tile's ports in any cycle
+that the interface allows. Two are redundant under every reachable input
+sequence and three change only power, so no bench at the ports can catch
+them.
+
+Review of the release 1.4 plan
+------------------------------
+
+These findings come from the review of the plan for release 1.4, which
+rebuilds the 1.1 GHz tile with its scan chains balanced. They are numbered on
+from the release 1.3.1 review, and are rows 33 to 36 of the plan's own
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 37
+     - The plan put each top segment ahead of its engine's chain. The RTL
+       wires the engines' ``scan_in`` pins to the tile's ports, and
+       equivalence compares every macro input with ``scan_en`` at 0. In the
+       layout those 16 pins would be driven by a segment's last flop, so
+       equivalence and the RTL check would report 16 differing macro inputs,
+       which the inserted ports do not excuse, because they cover outputs
+       only.
+     - high
+     - The segment goes behind the engine's chain and ends at the tile's
+       ``scan_out`` port, so only ``scan_out`` ports, which are already
+       listed as inserted, are rewired.
+     - sign-off's equivalence of ``bru_tile_scan``
+   * - 38
+     - Segments of 191 flops give engine chains of 963 and leave 2,877 top
+       flops for chains 16 to 18, 959 each. That is a spread of four flops
+       against the target's two.
+     - medium
+     - Segments of 190 or 191 flops, so that every ``clk`` chain holds 962
+       or 963, counted after the synchronizer pairs are placed.
+     - the chain rule of the tile's floorplan check on the stitched netlist
+   * - 39
+     - A full rebuild moves placement and the clock tree. The tile after the
+       metal change has +12.1 ps of flat setup on the key inputs, and
+       rebuilds that differed only in where the spares stood read -4.8 and
+       -15.4 ps there.
+     - medium
+     - Release 1.3's guard is kept. The tile tree's mean insertion stays no
+       later than release 1.1's at SS and FF, and every trial is judged by
+       the flat key-input figure as well.
+     - flat timing and ``make port-registers`` at each tile trial
+   * - 40
+     - With the segments ahead of the engines, the new links would end on
+       macro pins, which neither the tile's scan-link timing nor the power
+       split's scan-link group visits.
+     - low
+     - Resolved by row 37. Each new link ends on a top flop's scan input.
+     - the tile's scan-link timing and the power split of ``bru_tile_scan``
+
+The review also checked the following and found them sound. The mode
+constraints stay and leave ``scan_en`` free for the flow's hold repair. The
+stitch groups flops by clock port, so no segment takes a ``clk_reg`` flop,
+and each synchronizer's second stage follows its first. Setup of the new
+links is ample in both modes. The benches and the gate-level runs drive the
+scan ports as before. The pins, pin order and outline can be held to those of
+release 1.1's tile after the metal change, and the spare flops stay off the
+chains. The shift simulation traces chains through the engines. The segments
+relink flops that the top's chains already link, so the routing of the spine
+barely changes. A shift of 963 cycles against 1,978 is 49% of the shift
+time, and the checksum checks of the released builds would catch a changed
+layout.
