@@ -188,6 +188,9 @@ set power_test_price ""
 set post_route_repair 0
 set post_route_hold_margin 3
 set key_input_low_vt 0
+# A build may take back, on the extracted routes, the hold buffers of each
+# key input that its hold slack at FF can spare beyond this many ps
+set key_input_hold_trim ""
 
 # Cells that setup repair alone may choose: freed while repair_timing -setup
 # runs and barred again after it, so that synthesis, the tree, design repair

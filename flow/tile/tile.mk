@@ -12,7 +12,8 @@ TILE_PINS_FROM ?=
 TILE_FLOW := $(TILE_SETTINGS) $(addprefix flow/tile/,floorplan.tcl pins.tcl pdn.tcl place.tcl scan_stitch.tcl) \
 	flow/engine/scan_swap.tcl flow/spare_cells.tcl
 TILE_CTS_FLOW := $(TILE_SETTINGS) flow/tile/cts.tcl
-TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl flow/tile/route_repair.tcl flow/tile/recover.tcl flow/power_recovery.tcl
+TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl flow/tile/route_repair.tcl flow/tile/key_trim.tcl flow/tile/recover.tcl \
+	flow/power_recovery.tcl
 TILE_FINISH_FLOW := $(TILE_SETTINGS) flow/tile/finish.tcl
 
 # The engine's abstract and timing views; another folder with the same files
@@ -81,6 +82,9 @@ $(TILE_BUILD)/5_route/bru_tile.odb: $(TILE_BUILD)/stamps/route
 	$(call place_and_route,flow/tile/route_repair.tcl,$(@D)/route_repair.log)
 	$(call flow_log_check,$(@D)/route_repair.log)
 	@grep -E "^route_repair\.tcl:" $(@D)/route_repair.log
+	$(call place_and_route,flow/tile/key_trim.tcl,$(@D)/key_trim.log)
+	$(call flow_log_check,$(@D)/key_trim.log)
+	@grep -E "^key_trim\.tcl:" $(@D)/key_trim.log
 	$(call place_and_route,flow/tile/recover.tcl,$(@D)/recover.log)
 	$(call flow_log_check,$(@D)/recover.log)
 	@grep -E "^recover\.tcl:" $(@D)/recover.log
