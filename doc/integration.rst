@@ -60,8 +60,9 @@ Scan
 
 You enter and leave shift mode only while ``rst_n`` and ``rst_reg_n`` are
 both asserted. The tile has 20 chains on ``scan_in[19:0]`` and
-``scan_out[19:0]``. The chains invert, because the kit's scan flip-flops have
-only an inverted output.
+``scan_out[19:0]``. Every link inverts, because the kit's scan flip-flops
+have only an inverted output. The balanced-scan build of release 1.4 maps
+the chains differently (below).
 
 Hand-off
 --------
@@ -349,4 +350,53 @@ hold repair take it from them, as at release 1.1. A partner that meets the
 The power split of each level by class of cell, before and after, is in the
 build's run record, and ``make signoff-lp`` writes it again
 (``build/checks_lp/power_split``).
+
+Balanced scan chains
+--------------------
+
+Release 1.4 adds ``bru_tile_scan``, the 1.1 GHz tile built again with its
+``clk`` chains balanced, so that a pattern shifts in 963 cycles rather than
+1,978. Everything but the chain map drops in as release 1.1's tile after the
+metal change: the same function, ports, registers and results
+(``doc/interface.rst`` after the metal change), release 1.1's ECO'd engine
+in all four places, the same constraints, outline, pins, pin order, bump feed
+points, M9 straps and partner budgets. Test patterns must be generated on
+the map below; patterns made for release 1.1's chains do not fit it. Take
+``build/handoff/bru_tile_scan`` (written by ``make handoff-scan``) with
+``build/handoff/bru_engine_eco``, whose engine it places. The folder holds
+the same files as ``build/handoff/bru_tile_metal_eco``, less the metal
+change's plan and DRC windows, with the build's own flat timing and
+scan-link reports and the chain map that ``make checks-scan`` traces
+(``chain_map.txt``).
+
+Chain ``4e + c`` for ``e`` from 0 to 3 and ``c`` from 0 to 3 enters at
+``scan_in[4e + c]``, runs through engine ``u_engine<e>``'s chain ``c`` (772
+flops, as in release 1.1) and then through a segment of top flops to
+``scan_out[4e + c]``. In shift mode chains 0 to 18 shift on ``clk`` and
+chain 19 on ``clk_reg``, as before.
+
+======= ======================================== ========= ========
+chain   path                                     length    inverts
+======= ======================================== ========= ========
+0       ``u_engine0`` chain 0, 191 top flops     963       yes
+1       ``u_engine0`` chain 1, 191 top flops     963       yes
+2       ``u_engine0`` chain 2, 191 top flops     963       yes
+3       ``u_engine0`` chain 3, 191 top flops     963       yes
+4       ``u_engine1`` chain 0, 191 top flops     963       yes
+5       ``u_engine1`` chain 1, 191 top flops     963       yes
+6       ``u_engine1`` chain 2, 191 top flops     963       yes
+7       ``u_engine1`` chain 3, 190 top flops     962       no
+8       ``u_engine2`` chain 0, 190 top flops     962       no
+9       ``u_engine2`` chain 1, 190 top flops     962       no
+10      ``u_engine2`` chain 2, 190 top flops     962       no
+11      ``u_engine2`` chain 3, 190 top flops     962       no
+12      ``u_engine3`` chain 0, 190 top flops     962       no
+13      ``u_engine3`` chain 1, 190 top flops     962       no
+14      ``u_engine3`` chain 2, 190 top flops     962       no
+15      ``u_engine3`` chain 3, 190 top flops     962       no
+16      top ``clk`` flops                        962       no
+17      top ``clk`` flops                        962       no
+18      top ``clk`` flops                        962       no
+19      top ``clk_reg`` flops                    144       no
+======= ======================================== ========= ========
 

@@ -722,7 +722,8 @@ target                                              release 1.1                 
 core clock, mission mode                            0.909 ns                     0.909 ns
 constraints, port budgets, drop, RAM power, SLVT,   as under Targets             the same
 outlines, step loop, step, fanout
-engine power in sign-off's workload (TT)            19.05 mW (``bru_engine_eco``) at most 18.40 mW
+engine power in sign-off's workload (TT)            19.05 mW                     at most 18.40 mW
+                                                    (``bru_engine_eco``)
 tile power in sign-off's workload (TT)              103.24 mW                    at most 100.1 mW
                                                     (``bru_tile_metal_eco``)
 setup at sign-off, both levels                      met                          at least +10 ps
@@ -802,3 +803,150 @@ apart from releases 1.1 and 1.2, and the make that builds it names them on
 its command line. ``make signoff`` still compares release 1.1's ten DEF and
 GDS files with the sums in its run record, and ``make signoff-1200`` release
 1.2's four (*Release 1.2 run, 2026-12-26*, Checksums).
+
+Scan chain balance
+------------------
+
+Release 1.4 rebuilds the 1.1 GHz tile with its scan chains balanced and
+changes nothing else. In release 1.1 the engine chains are far shorter than
+the top's, so every pattern shifts for as long as the top's longest chain
+while the engine chains stand idle for most of it. The build
+``bru_tile_scan`` moves part of the top's ``clk`` flops behind the engine
+chains, which cuts the shift to about half. It drops into the 1.1 GHz tile's
+place with the same outline, pins, pin order and bump feed points. Releases
+1.1 to 1.3 stay as released.
+
+The build's sources are those of the metal change: the released RTL with the
+engine ECO's patch and then the status register's patch applied, the same
+patched copy that ``bru_tile_metal_eco`` is judged against. Its constraints
+are release 1.1's, and its macro is release 1.1's ECO'd engine
+(``bru_engine_eco``), placed four times as it stands. The new stitch is
+chosen by a flow setting of the build, ``scan_engine_segments``, which is off
+in every released configuration.
+
+In this build, tile chain ``4e + c`` is engine ``e``'s chain ``c`` followed
+by a segment of 190 or 191 of the top's ``clk`` flops, and the segment ends
+at ``scan_out[4e + c]``. A segment is taken from the top flops nearest the
+engine's scan pins on its spine-facing edge and is stitched by location.
+Chains 16 to 18 hold the remaining top ``clk`` flops, and chain 19 stays the
+``clk_reg`` chain.
+
+The 19 ``clk`` chains share the engines' 12,352 flops (4 x 3,088) and the
+top's 5,933 ``clk`` scan flops, 18,285 in all. This is 19 x 962 + 7, so
+seven chains hold 963 flops and twelve hold 962; the longer ones go to the
+lowest chain numbers. The lengths are counted with each synchronizer's two
+stages taken together, the second behind the first. The longest chain sets
+the shift cycles of a pattern, 1,978 in release 1.1 and 963 in this build
+(49%).
+
+The map below is release 1.1's tile as its placement stitched it and this
+build's as ``make checks-scan`` traces it on the final netlists (the record
+run of *Balanced scan chains, 2026-12-27*). Every link inverts, so a chain
+with an odd number of flops inverts from ``scan_in`` to ``scan_out``.
+
+=========== ================================= ============= =========== =========== ==========
+chain       path                              top segment   length,     length,     inverts,
+                                                            1.1         1.4         1.4
+=========== ================================= ============= =========== =========== ==========
+0 to 6      engine ``e``'s chain ``c``, then  191 flops     772         963         yes
+            a top segment
+7 to 15     engine ``e``'s chain ``c``, then  190 flops     772         962         no
+            a top segment
+16          top ``clk`` flops                 n/a           1,977       962         no
+17, 18      top ``clk`` flops                 n/a           1,978       962         no
+19          top ``clk_reg`` flops             n/a           144         144         no
+=========== ================================= ============= =========== =========== ==========
+
+Each segment follows its engine's chain rather than leading into it. The
+engines' ``scan_in`` pins then stay wired to the tile's ``scan_in`` ports as
+in the RTL, and equivalence, which compares every macro input with
+``scan_en`` at 0, sees the same macro inputs as before. Only the tile's
+``scan_out`` ports are rewired, which the sign-off configuration allows
+because it lists ``scan_in*`` and ``scan_out*`` as inserted ports. Every new
+link runs from an engine's ``scan_out`` pin to a top flop's scan input, where
+the tile's scan-link timing and the power split's group of scan-link hold
+buffers find it.
+
+Chain 19 keeps the ``clk_reg`` flops apart. A chain that passed from one
+clock into the other would need a lock-up latch at the crossing, and
+``clk_reg`` is asynchronous to ``clk`` in mission mode. As in release 1.1,
+each synchronizer's second stage follows its first, no chain ends on a first
+stage, and the spare flops stay off the chains.
+
+The build keeps release 1.1's tile targets and the margins below:
+
+=========================================== =================================================================
+target                                      value
+=========================================== =================================================================
+``clk``, mission mode and shift             0.909 ns and 5 ns
+``clk_reg``, both modes                     5 ns
+setup and hold uncertainty                  27 ps and 8 ps
+port input and output delay                 590 ps key stream, 410 ps ciphertext and result, 2,500 ps
+                                            register port, from the mean clock arrival
+scan input and output delay in shift        2.5 ns
+static drop                                 1.75% from the bumps
+outline, pins, pin order, bump feed points  those of release 1.1's tile after the metal change
+spare cells                                 release 1.1's groups
+SLVT share of cells                         at most 28%
+step loop, step                             at most 12 cycles, at most 7,600 cycles
+``clk`` chain lengths                       within two flops of each other (the floorplan check's chain rule)
+setup and hold at sign-off                  close to release 1.1's tile after the metal change (+28.1 ps and
+                                            +7.5 ps)
+flat timing, both modes                     0 or better
+tile tree's mean insertion, SS and FF       no later than release 1.1's 325.3 ps and 179.6 ps
+=========================================== =================================================================
+
+Release 1.1's figures are those of the release 1.3 run (*Release 1.3 run,
+2026-12-27*), which rebuilt its layouts byte for byte, and the tree's mean
+insertion is measured by ``make port-registers`` as under Power recovery. A
+full rebuild moves placement and the clock tree, and the key inputs have the
+least room. They read +12.1 ps in the flat timing of release 1.1 after the
+metal change, and rebuilds that differed only in where the spares stood read
+-4.8 and -15.4 ps there (*Spare cells and the metal-only change,
+2026-12-26*, Spare groups). Every tile trial is therefore judged by the flat
+key-input figure as well as by sign-off's. The hold buffers on the new links
+are counted in the power split's scan-link group.
+
+The layout follows release 1.1's tile floorplan and flow, with these
+differences:
+
+* The stitch of the ``clk`` chains, above. The setting stays off for every
+  released tile, and release 1.1's tile placed again with the changed stitch
+  script gives the same floorplan and placement DEF byte for byte.
+* The clock tree is built from LVT buffers. With release 1.1's RVT buffers
+  the routed tree of this build read 338.9 ps at SS and 185.1 ps at FF,
+  later than release 1.1's, because the rebuild places the registers
+  differently; clock gates moved to their registers or an LVT root buffer
+  alone still left it later at FF. The LVT tree reads 286.7 ps and
+  173.6 ps.
+* An earlier tree moves the top's registers away from the engines' registers,
+  whose clocks follow the engines' own trees behind the trunk, and the flat
+  timing counts the key inputs' budget from the mean of all registers, the
+  engines' among them. With release 1.1's padding the key inputs then read
+  -34 ps flat. The key inputs' buffers and capture registers take the low
+  threshold and are padded for hold again on the extracted routes, as in the
+  low-power build.
+* The repairs pad the key inputs on estimated wires, and on the extracted
+  routes they keep some 20 ps of hold at FF above the repair margin, which
+  costs about 45 ps of setup at SS. A route stage of the build's own takes
+  back, on the extracted routes, each key input's hold buffers from the
+  register's end while its FF hold slack in the flow's view stays above
+  8 ps; sign-off reads those paths a few ps better than the flow.
+
+``make signoff-scan`` builds the tile, signs it off and runs the project's
+own checks on it: the scan shift through every chain, scan links at both
+corners, flat timing in both modes with the ECO'd engine's parasitics, both
+floorplan checks with the spares and the chain rule, step loop, SLVT share,
+RAM power, the four-state runs and the power split against
+``bru_tile_metal_eco``. It needs ``make signoff`` first, whose engine
+sign-off and metal-change tile it reads. The build's configuration, settings
+and make rules (``balanced_scan/``) are kept apart from the released
+builds, and its make names them on its command line. ``make signoff`` still
+compares release 1.1's ten DEF and GDS files with their run record's sums,
+``make signoff-1200`` release 1.2's four, and ``make signoff-lp`` release
+1.3's four (``make check-layout-sums-1.3``, run after the low-power layouts
+are built and before their sign-offs, so that the low-power tile's listed
+miss does not stop it).
+
+Test patterns made for release 1.1's chains do not fit this build. They must
+be generated on the new chain map.

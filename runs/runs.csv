@@ -56,3 +56,11 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-27,bru_tile_lp,record signoff,runs/2026-12-27-power-recovery.rst,20.8,0.0,8.7,0,0,4476.5
 2026-12-27,bru_engine_lp,release signoff,runs/2026-12-27-release-1.3.rst,16.2,0.0,9.8,0,0,3019.6
 2026-12-27,bru_tile_lp,release signoff,runs/2026-12-27-release-1.3.rst,20.8,0.0,8.7,0,0,4476.5
+2026-12-27,bru_tile_scan,trial A signoff timing,runs/2026-12-27-balanced-scan.rst,28.9,0.0,5.8,0,0,4339.3
+2026-12-27,bru_tile_scan,trial D signoff timing,runs/2026-12-27-balanced-scan.rst,49.0,0.0,9.1,0,0,4357.9
+2026-12-27,bru_tile_scan,trial F signoff timing,runs/2026-12-27-balanced-scan.rst,47.5,0.0,10.3,0,0,4515.1
+2026-12-27,bru_tile_scan,trial G signoff timing,runs/2026-12-27-balanced-scan.rst,38.5,0.0,5.2,0,0,4554.0
+2026-12-27,bru_tile_scan,trial H signoff timing,runs/2026-12-27-balanced-scan.rst,47.2,0.0,9.1,0,0,4360.4
+2026-12-27,bru_tile_scan,trial I signoff timing,runs/2026-12-27-balanced-scan.rst,43.8,0.0,10.3,0,0,4517.1
+2026-12-27,bru_tile_scan,trial K12 signoff timing,runs/2026-12-27-balanced-scan.rst,49.0,0.0,9.1,0,0,4353.3
+2026-12-27,bru_tile_scan,record signoff,runs/2026-12-27-balanced-scan.rst,49.0,0.0,9.1,0,0,4423.2
