@@ -212,6 +212,26 @@ Known weaknesses
   after routing still keeps its margin in hand, as in release 1.1, whose
   layouts were built with both repairs keeping hold in hand.
 
+* The balanced-scan build's key inputs are padded for hold on estimated
+  wires at the tree stage, on the global routes and after routing, and the
+  extracted routes leave them some 20 ps of hold at FF above the margin.
+  The build's trim stage takes hold buffers back on the extracted routes,
+  read in the flow's session with both corners loaded, until 8 ps would be
+  left; it takes buffers from the register's end in whole cells and routes
+  the joined nets again, so the slack after the stage differs from the
+  reading by the new wires. Sign-off read +12.9 ps on these inputs after it.
+* The balanced-scan build's chain rule (the tile floorplan check with
+  ``--netlist``) traces the chains through the engines' own netlist and
+  judges lengths alone; that each flop sits on exactly one chain and that
+  chain ``4e + c`` passes engine ``e``'s chain ``c`` are judged by the scan
+  shift check (``scripts/scan_chains.py``).
+* The stitch of the segments puts flops of different clock gates next to
+  each other more often than the released stitch, and the tree stage's hold
+  repair first added 1,168 cells with release 1.1's clock settings against
+  735 with the released stitch. With the build's LVT tree the final layout
+  holds 1,020 hold buffers on scan links against 1,311 in release 1.1's
+  tile; no stitch that groups flops by clock gate was tried.
+
 What sign-off leaves out
 ------------------------
 
