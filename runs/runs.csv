@@ -64,3 +64,4 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-27,bru_tile_scan,trial I signoff timing,runs/2026-12-27-balanced-scan.rst,43.8,0.0,10.3,0,0,4517.1
 2026-12-27,bru_tile_scan,trial K12 signoff timing,runs/2026-12-27-balanced-scan.rst,49.0,0.0,9.1,0,0,4353.3
 2026-12-27,bru_tile_scan,record signoff,runs/2026-12-27-balanced-scan.rst,49.0,0.0,9.1,0,0,4423.2
+2026-12-27,bru_tile_scan,release signoff,runs/2026-12-27-release-1.4.rst,49.0,0.0,9.1,0,0,4423.2
