@@ -126,6 +126,14 @@ static drop                                  1.52%                  1.52%
 step cycles, step loop                       7,169, 10              7,169, 10
 ============================================ ====================== ======================
 
+The balanced-scan tile's worst flat path in mission mode is now a result
+input (``res_ready``, +19.6 ps); its key inputs read +20.8 ps of setup at SS
+and +38.8 ps of hold at FF flat, at ``key_data[32]`` for setup. Those two
+key-input figures come from a scratch copy of ``scripts/flat_timing.tcl``
+with a report from the key ports added, run on this checkout's sign-off
+outputs after the release run; it is not one of the project's checks. In
+release 1.1's tile the key inputs held the worst flat path (+12.1 ps).
+
 Hand-off
 --------
 
