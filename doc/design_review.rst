@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had only the
 statement of work and the plan, and again later from the requirements and
-the plan alone. The plans of releases 1.1, 1.2, 1.3, 1.3.1 and 1.4 had
-reviews of their own, given in the last five sections. The plan for release
+the plan alone. The plans of releases 1.1, 1.2, 1.3, 1.3.1, 1.4 and 1.5 had
+reviews of their own, given in the last six sections. The plan for release
 1.3.1 was withdrawn. Each finding below is a case worked through
 the plan that fails, with the fix that the specification now carries and the
 test or run that covers it. A row whose cover is "open" has no test yet and
@@ -548,3 +548,97 @@ relink flops that the top's chains already link, so the routing of the spine
 barely changes. A shift of 963 cycles against 1,978 is 49% of the shift
 time, and the checksum checks of the released builds would catch a changed
 layout.
+
+Review of the release 1.5 plan
+------------------------------
+
+These findings come from the review of the plan for release 1.5, which
+rebuilds the 1.1 GHz product, engine and tile, in an outline one bump pitch
+narrower (405 x 225 um). The plan first asked for engines of at most
+106.0 um at about 60% starting utilization, and the findings changed that.
+They are numbered on from the release 1.4 review, and are rows 37 to 41 of
+the plan's own table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 41
+     - The engine's RAMs stand from west to east as twiddle RAM, 18.36 um pin
+       channel, twiddle RAM, back gap, bank column, pin channel and bank
+       column, and the RAM placement keeps 18.36 um of rows east of the
+       banks. That needs a die at least 108.5 um wide, so at 105.948 um the
+       RAM placement stops and the engine's floorplan check fails.
+     - high
+     - The engine's RAMs are arranged again as the release's first work,
+       with both bank columns facing one shared read channel, and the
+       arrangement is chosen by the configuration. A floorplan and placement
+       trial proves it before the rest is built. Three missed arrangements
+       stop the build, and the cause is recorded.
+     - the floorplan check of ``bru_engine_area`` with its own RAM
+       arrangement; the placement trial in its run record
+   * - 42
+     - The tile flow builds a spine of 206.6 um for four key RAMs with 30 um
+       pin channels, not the 193 um of RAMs and channels alone. The north
+       engines' port group reaches the key RAM row, so a 6.48 um routing gap
+       stands beside each outer key RAM, and the RAMs stand on the site
+       grid. With 106 um engines in a 405 um tile the pin channels come out
+       at 23.2 um and the tile floorplan check fails, while an engine goal of
+       11,333 um2 would pass an engine that cannot fit the tile.
+     - high
+     - Engines of at most 99.144 um (10,600 um2). The spine keeps its
+       206.6 um and its 30 um channels (row 10).
+     - the tile floorplan check of ``bru_tile_area``; the ``die_area_um2``
+       goals of at most 10,601 um2 and 91,125 um2 in the locked limits of
+       ``bru_engine_area`` and ``bru_tile_area``
+   * - 43
+     - At 99.144 um the engine starts at about 64% utilization, not the
+       statement of work's 54%, which the engine floorplan check holds to
+       within a point. Giving the targets as release 1.1's hid the change.
+     - medium
+     - The 54% stays the target of the 1.1 GHz product and of every released
+       build. The area build departs from it on purpose and says so plainly,
+       with its own figure in its specification, its floorplan check and the
+       README.
+     - the floorplan check of ``bru_engine_area`` at its own starting
+       utilization; the README's Release 1.5 section
+   * - 44
+     - The tile floorplan raises a width below twice the height to twice the
+       height, so a 225 um tile always comes out 450 um wide and fails the
+       91,125 um2 goal.
+     - medium
+     - The aspect floor is a setting chosen by the configuration, two to one
+       for every released build and one pitch under that for
+       ``bru_tile_area``.
+     - the floorplan log of ``bru_tile_area`` and its ``die_area_um2`` goal;
+       ``make check-layout-sums-1.1`` to ``check-layout-sums-1.4`` on the
+       released builds' layouts
+   * - 45
+     - The derivative tiles copy release 1.1's pins, which in a 405 um die
+       would put the east edge's pins 45 um outside it, and the copy step
+       does not check.
+     - low
+     - The area tile places its pins afresh and keeps release 1.4's order on
+       every edge. The engine keeps the ports and pin order of release 1.1's
+       ECO'd engine.
+     - sign-off's frozen check of ports and ``pin_order``, against release
+       1.4's balanced-scan tile's final layout for ``bru_tile_area`` and
+       release 1.1's ECO'd engine's for ``bru_engine_area``; the pin edges
+       in the tile floorplan check
+
+The review also checked the following and found them sound. A 405 um tile
+sits on 45 bump pairs against 50, which scales release 1.4's static drop to
+about 1.69% of the 1.75% budget. The power grid script derives its feed
+points from the die, so the bumps repeat on a 405 um tile pitch. The channel
+between the engines stays 10.776 um, the accumulator RAMs' channels stay
+about 31 um, and the south edge's 127 pins fit. The +10 ps setup goal stands
+against +30.7 ps and +28.1 ps in release 1.1. The port budgets are
+unchanged, and the chains stay balanced with engine chains of 772 flops.
+The released builds' checksum checks would catch a changed layout, and the
+frozen comparison accepts a start layout from another build, as in release
+1.2. The figures of the 405 x 180 um outline hold.
