@@ -635,9 +635,9 @@ The review also checked the following and found them sound. A 405 um tile
 sits on 45 bump pairs against 50, which scales release 1.4's static drop to
 about 1.69% of the 1.75% budget. The power grid script derives its feed
 points from the die, so the bumps repeat on a 405 um tile pitch. The channel
-between the engines stays 10.776 um, the accumulator RAMs' channels stay
-about 31 um, and the south edge's 127 pins fit. The +10 ps setup goal stands
-against +30.7 ps and +28.1 ps in release 1.1. The port budgets are
+between the engines stays 10.776 um, the accumulator RAMs' pin channels
+stay wider than 30 um, and the south edge's 127 pins fit. The +10 ps setup
+goal stands against +30.7 ps and +28.1 ps in release 1.1. The port budgets are
 unchanged, and the chains stay balanced with engine chains of 772 flops.
 The released builds' checksum checks would catch a changed layout, and the
 frozen comparison accepts a start layout from another build, as in release
