@@ -32,7 +32,7 @@ $(CELL_MODELS): scripts/cell_models.py $(wildcard $(KIT_CELL_MODELS)/*.v) | $(BU
 	check-scan-engine check-scan-tile check-ram-power-engine check-ram-power-tile \
 	flat-timing flat-timing-inputs flat-timing-func flat-timing-shift \
 	flat-timing-placed flat-timing-placed-func flat-timing-placed-shift \
-	test-checks test-check-scripts test-step-loop test-x test-scan test-flat-timing
+	test-checks test-check-scripts test-step-loop test-x test-scan test-flat-timing test-flat-timing-keys
 
 checks: check-slvt-engine check-slvt-tile check-step-loop check-x-engine check-x-tile \
 	check-x-engine-netlist check-x-tile-netlist check-scan-engine check-scan-tile check-power-engine
@@ -282,10 +282,11 @@ test-floorplan-tile:
 	@echo "test-floorplan-tile: PASS the good tile passes with and without its chains and all" \
 	  "$(words $(TILE_FLOORPLAN_BAD) $(TILE_CHAINS_BAD)) bad cases fail"
 
-# Flat timing of the tile with its engines, one session a mode:
-# $(call flat_timing,MODE,SDC,OUT_DIR)
+# Flat timing of the tile with its engines, one session a mode, with the
+# key inputs' worst paths apart: $(call flat_timing,MODE,SDC,OUT_DIR[,KEY_PORTS])
+FLAT_KEY_PORTS := key_valid key_data[*]
 flat_timing = \
-	FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_OUT=$(3) FLAT_RAM_LIBS="$(RAM_LIBS)" \
+	FLAT_MODE=$(1) FLAT_SDC=$(2) FLAT_OUT=$(3) FLAT_RAM_LIBS="$(RAM_LIBS)" FLAT_KEY_PORTS="$(or $(4),$(FLAT_KEY_PORTS))" \
 	$(call place_and_route,scripts/flat_timing.tcl,$(3)/flat_$(1).log); \
 	grep -E "^(FIGURE|flat_timing.tcl:)" $(3)/flat_$(1).log
 
@@ -300,7 +301,7 @@ flat_extracted = \
 	FLAT_ENGINE_NETLIST=$(FLAT_ENGINE_OUT)/layout/final.v FLAT_TILE_NETLIST=$(FLAT_TILE_OUT)/layout/final.v \
 	FLAT_ENGINE_SPEF_SS=$(FLAT_ENGINE_OUT)/parasitics/SS.spef FLAT_ENGINE_SPEF_FF=$(FLAT_ENGINE_OUT)/parasitics/FF.spef \
 	FLAT_TILE_SPEF_SS=$(FLAT_TILE_OUT)/parasitics/SS.spef FLAT_TILE_SPEF_FF=$(FLAT_TILE_OUT)/parasitics/FF.spef \
-	$(call flat_timing,$(1),$(2),$(FLAT_BUILD))
+	$(call flat_timing,$(1),$(2),$(FLAT_BUILD),$(3))
 
 flat-timing: flat-timing-func flat-timing-shift
 
@@ -515,7 +516,8 @@ port-registers: $(TILE_RAM_LIBS)
 	$(call port_registers,$(PORT_REGISTERS_TILE_OUT),$(PORT_REGISTERS_ENGINE_VIEWS),$(PORT_REGISTERS_SDC),$(PORT_REGISTERS_OUT))
 
 # Tests of these checks, each on a deliberately bad input that must fail
-test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing test-floorplan-tile test-power-engine
+test-checks: test-check-scripts test-step-loop test-x test-scan test-flat-timing test-flat-timing-keys \
+	test-floorplan-tile test-power-engine
 
 test-check-scripts:
 	python3 -m unittest -v tests.test_own_checks tests.test_power_split
@@ -568,6 +570,33 @@ test-flat-timing: $(FLAT_PLACED_INPUTS)
 	  echo "test-flat-timing: FAIL the unmeetable constraints passed"; exit 1; fi
 	@grep "FAIL setup slack" $(FLAT_PLACED)/flat_late.log
 	@echo "test-flat-timing: PASS the unmeetable constraints fail"
+
+# The key input check on sign-off's extracted levels with key port names that
+# match no port, where the rest of the flat timing passes, and with the
+# mission constraints' key inputs 50 ps later or without input delays
+FLAT_KEY_LATE_SDC = $(FLAT_BUILD)/bru_tile_key_late.sdc
+FLAT_KEY_FREE_SDC = $(FLAT_BUILD)/bru_tile_key_free.sdc
+flat_key_case = \
+	if ( $(call flat_extracted,$(1),$(2),$(3)) ) > /dev/null 2>&1; then \
+	  echo "test-flat-timing-keys: FAIL the bad input '$(1)' passed"; exit 1; fi; \
+	grep -E "^flat_timing.tcl: ([0-9]+ key input ports|FAIL|PASS)" $(FLAT_BUILD)/flat_$(1).log; \
+	grep -qE "^flat_timing.tcl: FAIL $(4)" $(FLAT_BUILD)/flat_$(1).log \
+	  || { tail -5 $(FLAT_BUILD)/flat_$(1).log; echo "test-flat-timing-keys: FAIL the bad input '$(1)' without a line on $(4)"; exit 1; }
+
+test-flat-timing-keys: flat-timing-inputs $(RAM_LIBS)
+	@mkdir -p $(FLAT_BUILD)
+	@sed 's/-max 590 $$key_in$$/-max 640 $$key_in/' $(TILE_SDC) > $(FLAT_KEY_LATE_SDC)
+	@grep -v '^set_input_delay .* $$key_in$$' $(TILE_SDC) > $(FLAT_KEY_FREE_SDC)
+	@test "$$(diff $(TILE_SDC) $(FLAT_KEY_LATE_SDC) | grep -c '^>')" -eq 1 \
+	  && test "$$(diff $(TILE_SDC) $(FLAT_KEY_FREE_SDC) | grep -c '^<')" -eq 2 \
+	  || { echo "test-flat-timing-keys: FAIL the key inputs' delays were not found in $(TILE_SDC)"; exit 1; }
+	@$(call flat_key_case,no_keys,$(TILE_SDC),no_such_key_valid no_such_key_data[*],no key input port matches)
+	@grep -q "flat_timing.tcl: 1 misses in mode no_keys" $(FLAT_BUILD)/flat_no_keys.log \
+	  || { echo "test-flat-timing-keys: FAIL the run without key inputs missed more than them"; exit 1; }
+	@$(call flat_key_case,key_late,$(FLAT_KEY_LATE_SDC),,key input setup slack -[0-9.]+ at key_)
+	@$(call flat_key_case,key_free,$(FLAT_KEY_FREE_SDC),,130 key input checks without a timed path)
+	@echo "test-flat-timing-keys: PASS key port names that match no port, late key inputs and key inputs" \
+	  "without input delays each fail"
 
 # Engine power rule: every run of the engine bench with counters bound into
 # the engine's RAMs and clock gates, which a sign-off bench may not hold

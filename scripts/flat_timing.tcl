@@ -106,7 +106,69 @@ puts "FIGURE flat_hold_slack_${mode}_ff_ps $hold"
 puts "flat_timing.tcl: worst setup at ss $setup ps, worst hold at ff $hold ps"
 puts "flat_timing.tcl: paths in $out/setup_ss_$mode.rpt and $out/hold_ff_$mode.rpt"
 
-set misses $gaps
+# Worst setup at ss and hold at ff from each key input
+set key_ports [get_ports -quiet $::env(FLAT_KEY_PORTS)]
+set key_inputs {}
+foreach port $key_ports {
+  if {[get_property $port direction] eq "input"} {
+    lappend key_inputs $port
+  }
+}
+puts "flat_timing.tcl: [llength $key_inputs] key input ports match $::env(FLAT_KEY_PORTS)"
+set key_misses 0
+set key_untimed {}
+set key_worst [dict create setup {} hold {}]
+foreach port $key_inputs {
+  set name [get_full_name $port]
+  foreach check {setup hold} delay {max min} corner {ss ff} {
+    set ends [find_timing_paths -from $port -path_delay $delay -scenes $corner -sort_by_slack]
+    if {![llength $ends]} {
+      lappend key_untimed "$check $name"
+      continue
+    }
+    set end [lindex $ends 0]
+    set slack [get_property $end slack]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+      lappend key_untimed "$check $name"
+      continue
+    }
+    set worst [dict get $key_worst $check]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+      dict set key_worst $check [list $slack $name [get_full_name [get_property $end endpoint]] $port]
+    }
+  }
+}
+if {![llength $key_inputs]} {
+  puts "flat_timing.tcl: FAIL no key input port matches $::env(FLAT_KEY_PORTS)"
+  incr key_misses
+}
+if {[llength $key_untimed]} {
+  puts "flat_timing.tcl: FAIL [llength $key_untimed] key input checks without a timed path, such as\
+    [lrange $key_untimed 0 2]"
+  incr key_misses
+}
+
+# Report the worst key input paths of both checks
+set key_report $out/key_inputs_$mode.rpt
+close [open $key_report w]
+foreach check {setup hold} delay {max min} corner {ss ff} {
+  set worst [dict get $key_worst $check]
+  if {$worst eq ""} {
+    continue
+  }
+  lassign $worst slack name endpoint port
+  puts "FIGURE flat_key_${check}_slack_${mode}_${corner}_ps $slack"
+  puts "flat_timing.tcl: worst key input $check at $corner $slack ps, $name to $endpoint"
+  if {$slack < 0} {
+    puts "flat_timing.tcl: FAIL key input $check slack $slack at $name in mode $mode"
+    incr key_misses
+  }
+  report_checks -from $port -path_delay $delay -scenes $corner -digits 1 -fields {fanout cap slew} \
+    >> $key_report
+}
+puts "flat_timing.tcl: key input paths in $key_report"
+
+set misses [expr {$gaps + $key_misses}]
 if {[llength $unannotated]} {
   puts "flat_timing.tcl: FAIL loaded nets without parasitics, such as [lrange $unannotated 0 2]"
   incr misses
