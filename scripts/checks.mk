@@ -180,14 +180,16 @@ test-layout-sums-1.3: | $(BUILD)
 test-layout-sums-1.4: | $(BUILD)
 	$(call layout_sums_test,test-layout-sums-1.4,$(LAYOUT_SUMS_1_4),build/bru_tile_scan/6_final/bru_tile.def)
 
-# Bench entries of the 1.2 GHz grade's, the low-power build's and the scan
-# build's design files against the locked design files of the layouts that
-# each starts from
+# Bench entries of the 1.2 GHz grade's, the low-power build's, the scan
+# build's and the area build's design files against the locked design files
+# of the layouts whose function each carries
 GRADE_BENCH_PAIRS := --pair designs/bru_engine_1200.json designs/bru_engine_eco.json \
 	--pair designs/bru_tile_1200.json designs/bru_tile_metal_eco.json \
 	--pair designs/bru_engine_lp.json designs/bru_engine_eco.json \
 	--pair designs/bru_tile_lp.json designs/bru_tile_metal_eco.json \
-	--pair designs/bru_tile_scan.json designs/bru_tile_metal_eco.json
+	--pair designs/bru_tile_scan.json designs/bru_tile_metal_eco.json \
+	--pair designs/bru_engine_area.json designs/bru_engine_eco.json \
+	--pair designs/bru_tile_area.json designs/bru_tile_metal_eco.json
 GRADE_BENCH_BAD := $(CHECKS_BUILD)/grade_bench_bad
 grade_bench_drop_run = import json; design = json.load(open("designs/$(1).json")); \
 	design["bench"]["plusargs"].pop(); json.dump(design, open("$(GRADE_BENCH_BAD)/$(1).json", "w"), indent=2)
@@ -195,11 +197,11 @@ grade_bench_drop_run = import json; design = json.load(open("designs/$(1).json")
 check-grade-bench:
 	python3 scripts/check_grade_bench.py $(GRADE_BENCH_PAIRS)
 
-# The check on copies of the tile grade's, the low-power tile's and the scan
-# tile's design files, each without its last run
+# The check on copies of the tile grade's, the low-power tile's, the scan
+# tile's and the area tile's design files, each without its last run
 test-grade-bench: | $(BUILD)
 	@rm -rf $(GRADE_BENCH_BAD) && mkdir -p $(GRADE_BENCH_BAD)
-	@for design in bru_tile_1200 bru_tile_lp bru_tile_scan; do \
+	@for design in bru_tile_1200 bru_tile_lp bru_tile_scan bru_tile_area; do \
 	  python3 -c '$(call grade_bench_drop_run,'"$$design"')' || exit 1; \
 	  if python3 scripts/check_grade_bench.py --pair $(GRADE_BENCH_BAD)/$$design.json designs/bru_tile_metal_eco.json \
 	    > $(GRADE_BENCH_BAD)/$$design.log; then \
