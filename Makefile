@@ -74,6 +74,10 @@ TILE_STAGE_INPUTS ?=
 ENGINE_GRADE_SETTINGS ?=
 ENGINE_SETTINGS := flow/engine/settings.tcl $(ENGINE_GRADE_SETTINGS)
 
+# A layout whose pins a build's engine copies (make ENGINE_PINS_FROM=DEF);
+# none for the 1.1 GHz product
+ENGINE_PINS_FROM ?=
+
 ENGINE_FLOORPLAN_FLOW := $(ENGINE_SETTINGS) $(addprefix flow/engine/,floorplan.tcl macros.tcl pins.tcl pdn.tcl scan_swap.tcl)
 ENGINE_PLACE_FLOW := $(ENGINE_SETTINGS) $(addprefix flow/engine/,place.tcl scan_stitch.tcl) flow/spare_cells.tcl
 ENGINE_CTS_FLOW := $(ENGINE_SETTINGS) flow/engine/cts.tcl
@@ -86,7 +90,7 @@ CELL_GDS := $(foreach vt,$(call vt_short,$(CELL_VTS)),$(PLATFORM_DIR)/gds/asap7s
 ENGINE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
 
-export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS ROUTE_THREADS PNR_SKEW_OPTION PNR_FEW_CELLS PNR_POWER_TEST PNR_POWER_PRICE ENGINE_GRADE_SETTINGS
+export PLATFORM_DIR RAM_LIB_DIR ENGINE_BUILD ENGINE_FLOW_SDC THREADS ROUTE_THREADS PNR_SKEW_OPTION PNR_FEW_CELLS PNR_POWER_TEST PNR_POWER_PRICE ENGINE_GRADE_SETTINGS ENGINE_PINS_FROM
 export SLOW_CELL_LIBS FAST_CELL_LIBS TECH_LEF CELL_LEFS DONT_USE
 
 .PHONY: all synth-engine floorplan-engine place-engine cts-engine route-engine finish-engine \
@@ -130,7 +134,8 @@ $(ENGINE_BUILD)/1_synth/bru_engine.v: $(ENGINE_BUILD)/stamps/synth
 synth-engine: $(ENGINE_BUILD)/1_synth/bru_engine.v
 
 # Engine floorplan, pins, power grid and scan swap
-$(ENGINE_BUILD)/stamps/floorplan: FORCE $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_FLOORPLAN_FLOW) $(ENGINE_FLOW_SDC) $(ENGINE_RAM_LIBS) $(ENGINE_STAGE_INPUTS)
+$(ENGINE_BUILD)/stamps/floorplan: FORCE $(ENGINE_BUILD)/1_synth/bru_engine.v $(ENGINE_FLOORPLAN_FLOW) $(ENGINE_FLOW_SDC) $(ENGINE_RAM_LIBS) $(ENGINE_STAGE_INPUTS) \
+		$(ENGINE_PINS_FROM)
 	$(call content_stamp,$^,$(DONT_USE) $(FAST_CELL_LIBS) $(THREADS) $(PNR_VERSION))
 
 $(ENGINE_BUILD)/2_floorplan/bru_engine.odb: $(ENGINE_BUILD)/stamps/floorplan
@@ -151,7 +156,7 @@ $(ENGINE_BUILD)/3_place/bru_engine.odb: $(ENGINE_BUILD)/stamps/place
 	@cat $(@D)/place.figures
 
 place-engine: $(ENGINE_BUILD)/3_place/bru_engine.odb
-	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
+	python3 scripts/check_floorplan.py $(ENGINE_CHECK_SETTINGS) \
 	  --def $(ENGINE_BUILD)/3_place/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures \
 	  --utilization $(ENGINE_UTILIZATION) --chains $(ENGINE_BUILD)/3_place/bru_engine.v --spares placed
 
@@ -208,10 +213,12 @@ $(ENGINE_BUILD)/6_final/bru_engine.gds: $(ENGINE_BUILD)/stamps/gds
 gds-engine: $(ENGINE_BUILD)/6_final/bru_engine.gds
 
 # Floorplan and scan targets, on the floorplan's DEF. The frozen outline was
-# sized at 54% starting utilization, which later netlists must stay near.
-ENGINE_UTILIZATION := 0.54
+# sized at 54% starting utilization, which later netlists must stay near; a
+# build with an outline of its own names its own figure.
+ENGINE_UTILIZATION ?= 0.54
+ENGINE_CHECK_SETTINGS := $(foreach file,$(ENGINE_SETTINGS),--settings $(file))
 check-floorplan-engine: $(ENGINE_BUILD)/2_floorplan/bru_engine.odb
-	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
+	python3 scripts/check_floorplan.py $(ENGINE_CHECK_SETTINGS) \
 	  --def $(ENGINE_BUILD)/2_floorplan/bru_engine.def --figures $(ENGINE_BUILD)/2_floorplan/floorplan.figures \
 	  --utilization $(ENGINE_UTILIZATION)
 
@@ -220,11 +227,11 @@ check-floorplan-engine: $(ENGINE_BUILD)/2_floorplan/bru_engine.odb
 .PHONY: check-spares-engine check-spares-engine-eco
 
 check-spares-engine:
-	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
+	python3 scripts/check_floorplan.py $(ENGINE_CHECK_SETTINGS) \
 	  --def $(ENGINE_BUILD)/6_final/bru_engine.def --spares final
 
 check-spares-engine-eco:
-	python3 scripts/check_floorplan.py --settings flow/engine/settings.tcl \
+	python3 scripts/check_floorplan.py $(ENGINE_CHECK_SETTINGS) \
 	  --def $(ECO_ENGINE_BUILD)/6_final/bru_engine.def --spares final
 
 # Equivalence of the placed netlist with the RTL
@@ -500,3 +507,6 @@ handoff-eco: $(ECO_ENGINE_HANDOFF) $(ECO_TILE_HANDOFF) $(FLAT_HANDOFF) $(FLAT_EC
 # The balanced-scan build of the 1.1 GHz tile (release 1.4), whose hand-off
 # rule reads the hand-off lists above
 -include balanced_scan/balanced_scan.mk
+
+# The area build of the 1.1 GHz product in one bump pitch less (release 1.5)
+-include area/area.mk

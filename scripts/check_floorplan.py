@@ -177,7 +177,28 @@ def check_macros(report, design, settings, sizes, core):
         report.check(f"{macro['name']} pin edge faces {'east' if east else 'west'} onto {free:.2f} um",
                      free + TOLERANCE >= channel + 2 * halo,
                      f"needs {channel + 2 * halo:.2f} um")
+    if "ram_arrangement" in settings:
+        check_arrangement(report, macros, settings)
     return boxes
+
+
+def check_arrangement(report, macros, settings):
+    """Pin edges of each RAM kind as the arrangement sets them out."""
+    arrangement = settings["ram_arrangement"]
+    # Twiddle RAMs face each other; the released banks all face east, the
+    # shared channel's two columns face each other
+    expected = {
+        "released": {"fakeram_256x128": ["east", "west"], "fakeregfile_128x64": ["east"] * 4},
+        "shared_bank_channel": {"fakeram_256x128": ["east", "west"], "fakeregfile_128x64": ["east", "east", "west", "west"]},
+    }.get(arrangement)
+    report.check(f"RAM arrangement {arrangement} known", expected is not None)
+    if expected is None:
+        return
+    for master, edges in expected.items():
+        found = sorted((macro["x"], "east" if macro["orientation"] in PINS_EAST else "west")
+                       for macro in macros if macro["master"] == master and macro["x"] is not None)
+        report.check(f"{master} pin edges west to east {' '.join(edges)}", [edge for _, edge in found] == edges,
+                     " ".join(edge for _, edge in found))
 
 
 def check_rows_and_cells(report, design, settings, sizes, boxes):
@@ -358,7 +379,8 @@ def check_chains(report, netlist, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--settings", required=True, help="the flow's settings file")
+    parser.add_argument("--settings", required=True, action="append",
+                        help="the flow's settings file, then a build's own, which take the place of its values")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--figures", help="the floorplan stage's starting figures")
     parser.add_argument("--utilization", type=float, help="the planned starting utilization")
@@ -369,13 +391,15 @@ def main():
     args = parser.parse_args()
     spare_check.check_options(parser, args)
 
-    settings = read_settings(args.settings)
+    settings = {}
+    for path in args.settings:
+        settings.update(read_settings(path))
     platform = pathlib.Path(os.environ.get("PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
     lefs = args.lef or sorted(str(path) for path in (platform / "lef").glob("*.lef") if "tech" not in path.name)
     sizes = lef_sizes(lefs)
     with open(args.limits, "rb") as handle:
         limits = tomllib.load(handle)
-    print(f"check_floorplan: {args.def_file} against {args.settings}", flush=True)
+    print(f"check_floorplan: {args.def_file} against {' and '.join(args.settings)}", flush=True)
     if not pathlib.Path(args.def_file).is_file():
         print(f"check_floorplan: FAIL input {args.def_file}: no such file", flush=True)
         sys.exit(1)

@@ -50,18 +50,12 @@ proc place_ram {name x y orientation} {
   puts "macros.tcl: $name at ($x, $y) $orientation"
 }
 
-# Place the forward table at the west edge, pins east. The RAMs then follow
-# eastward: the inverse table faces it across one channel, so that the read
-# registers and the table select sit between them; the inverse table's back
-# meets the back of the first bank column; the banks' read registers sit in
-# the channel between the two bank columns; the second column faces the
-# butterflies. Every RAM stands flush with the north edge, which leaves the
-# rows south of it to the logic near the ports.
+# Place the forward table at the west edge, pins east, and the inverse table
+# across one channel, pins west, so that the read registers and the table
+# select sit between them
 set x $core_left
 place_ram [lindex $twiddles 0] $x [ram_bottom $core_top $twiddle_height] MY
-
-# Place the inverse table across the twiddle channel, pins west
-set x [on_sites [expr {$x + $twiddle_width + 2 * $macro_halo + $channel_rows}]]
+set x [on_sites [expr {$x + $twiddle_width + 2 * $macro_halo + $twiddle_channel_rows}]]
 place_ram [lindex $twiddles 1] $x [ram_bottom $core_top $twiddle_height] R0
 
 # Place banks 0 and 1 back to back with the inverse table, pins east
@@ -69,14 +63,34 @@ set x [on_sites [expr {$x + $twiddle_width + $back_gap}]]
 set y [ram_bottom $core_top $bank_height]
 place_ram [lindex $banks 0] $x $y MY
 place_ram [lindex $banks 1] $x [ram_bottom $y $bank_height] MY
+set first_column_right [expr {$x + $bank_width}]
 
-# Place banks 2 and 3 across the bank channel, pins east toward the butterflies
-set x [on_sites [expr {$x + $bank_width + 2 * $macro_halo + $channel_rows}]]
-place_ram [lindex $banks 2] $x $y MY
-place_ram [lindex $banks 3] $x [ram_bottom $y $bank_height] MY
-
-# Refuse a core too narrow for rows between the last bank column and the ports
-set east_room [expr {$core_right - $x - $bank_width}]
-if {$east_room < 2 * $macro_halo + $channel_rows} {
-  error [format "macros.tcl: %.2f um east of the banks, %.2f um needed" $east_room [expr {2 * $macro_halo + $channel_rows}]]
+if {$ram_arrangement eq "released"} {
+  # Place banks 2 and 3 across the bank channel, pins east toward the
+  # butterflies, with rows for their read registers east of them. Every RAM
+  # stands flush with the north edge, which leaves the rows south of it to the
+  # logic near the ports.
+  set x [on_sites [expr {$first_column_right + 2 * $macro_halo + $channel_rows}]]
+  place_ram [lindex $banks 2] $x $y MY
+  place_ram [lindex $banks 3] $x [ram_bottom $y $bank_height] MY
+  set east_room [expr {$core_right - $x - $bank_width}]
+  if {$east_room < 2 * $macro_halo + $channel_rows} {
+    error [format "macros.tcl: %.2f um east of the banks, %.2f um needed" $east_room [expr {2 * $macro_halo + $channel_rows}]]
+  }
+} elseif {$ram_arrangement eq "shared_bank_channel"} {
+  # Place banks 2 and 3 facing banks 0 and 1 across one read channel, pins
+  # west, their backs a gap without rows from the east edge. The ports below
+  # the banks reach the tile through that gap and the rows under the banks.
+  set x [expr {$core_right - $bank_east_gap - $bank_width}]
+  set x [expr {$core_left + floor(($x - $core_left) / $site_width + 1e-9) * $site_width}]
+  place_ram [lindex $banks 2] $x $y R0
+  place_ram [lindex $banks 3] $x [ram_bottom $y $bank_height] R0
+  set channel [expr {$x - $first_column_right - 2 * $macro_halo}]
+  if {$channel < $channel_rows} {
+    error [format "macros.tcl: bank read channel of %.2f um of rows, %.2f um needed" $channel $channel_rows]
+  }
+  puts [format "macros.tcl: twiddle channel %.2f um of rows, bank read channel %.2f um of rows" \
+    $twiddle_channel_rows $channel]
+} else {
+  error "macros.tcl: unknown RAM arrangement $ram_arrangement"
 }

@@ -40,6 +40,13 @@ set macro_halo 2.16
 set channel_rows 14.04
 set back_gap 2.16
 
+# RAM arrangement: released keeps two bank columns with pins east, each with
+# its own read channel; shared_bank_channel turns the second column to face
+# the first across one channel and stands it bank_east_gap from the east edge
+set ram_arrangement released
+set twiddle_channel_rows $channel_rows
+set bank_east_gap 0.0
+
 # Taps
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
@@ -53,6 +60,10 @@ set pin_edge right
 set pin_group_start 2.0
 set pin_group_length 40.0
 set pin_layers {M4}
+
+# A layout whose signal pins this engine copies, moved with the east edge;
+# none places them afresh
+set pins_from ""
 
 # Power grid
 set rail_width 0.018

@@ -85,8 +85,8 @@ set ram_grid [microns [expr {$rows_dbu * $tracks_dbu / $a}]]
 set spine_min [expr {[llength $key_rams] * $key_width + 2 * $key_channel_min}]
 set die_width [snap [expr {2 * $engine_width + $spine_min}] $bump_pitch up]
 set die_height [snap [expr {2 * $engine_height + $engine_channel}] $bump_pitch up]
-if {$die_width < 2 * $die_height} {
-  set die_width [expr {2 * $die_height}]
+if {$die_width < 2 * $die_height - $aspect_floor_pitches * $bump_pitch} {
+  set die_width [expr {2 * $die_height - $aspect_floor_pitches * $bump_pitch}]
 }
 puts [format "floorplan.tcl: die %.1f x %.1f um, %d x %d bump pitches" $die_width $die_height \
   [expr {round($die_width / $bump_pitch)}] [expr {round($die_height / $bump_pitch)}]]

@@ -66,8 +66,247 @@ proc copy_pins {def} {
   puts "pins.tcl: [llength $copied] pins copied from $def"
 }
 
+# Read the signal pins of a DEF: name, layer, shape and place, in microns
+proc read_def_pins {text} {
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] ||
+      ![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} {
+    error "pins.tcl: no units or pins in the layout whose pin order this tile keeps"
+  }
+  set pins {}
+  foreach entry [lrange [split [string map [list "\n    - " "\x01"] "\n$section"] "\x01"] 1 end] {
+    if {[string match "*+ SPECIAL*" $entry]} {
+      continue
+    }
+    if {![regexp {^(\S+) .*\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \).*\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+        $entry -> name layer x1 y1 x2 y2 status x y]} {
+      error "pins.tcl: unread pin [lindex [split $entry \n] 0]"
+    }
+    lappend pins [list $name $layer [lmap value [list $x1 $y1 $x2 $y2] {expr {double($value) / $units}}] \
+      [expr {double($x) / $units}] [expr {double($y) / $units}]]
+  }
+  return $pins
+}
+
+# Power and ground shapes on one layer, in microns
+proc supply_shapes {layer} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        if {[[$box getTechLayer] getName] eq $layer} {
+          lappend shapes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {microns $value}]
+        }
+      }
+    }
+  }
+  return $shapes
+}
+
+# Walk the pins of one edge in their order onto the tracks of their layers:
+# each at or past its target, past the last pin, two tracks past the last on
+# its layer, and clear of any supply strap that ends within 5 um of the edge
+proc walk_edge {entries edge} {
+  global die_width die_height pin_straps
+  set tech [ord::get_db_tech]
+  set last -1e9
+  set walked {}
+  foreach entry $entries {
+    lassign $entry along name layer shape target
+    set tech_layer [$tech findLayer $layer]
+    set pitch [microns [$tech_layer getPitch]]
+    set spacing [microns [$tech_layer getSpacing]]
+    if {![info exists pin_straps($layer)]} {
+      set pin_straps($layer) [supply_shapes $layer]
+    }
+    set position [expr {$along + ceil(($target - $along) / $pitch - 1e-6) * $pitch}]
+    set axis [expr {$edge in {north south} ? 0 : 1}]
+    set across [expr {1 - $axis}]
+    while 1 {
+      set low [expr {max($last + 0.001, [info exists last_on($layer)] ? $last_on($layer) + 2 * $pitch - 1e-6 : -1e9)}]
+      while {$position < $low} {
+        set position [expr {$position + $pitch}]
+      }
+      switch -- $edge {
+        west {set origin [list 0.0 $position]}
+        east {set origin [list $die_width $position]}
+        north {set origin [list $position $die_height]}
+        south {set origin [list $position 0.0]}
+      }
+      lassign $shape x1 y1 x2 y2
+      lassign $origin px py
+      set box [list [expr {$px + $x1}] [expr {$py + $y1}] [expr {$px + $x2}] [expr {$py + $y2}]]
+      set blocked 0
+      foreach strap $pin_straps($layer) {
+        set gap [expr {max([lindex $strap $across] - [lindex $box [expr {$across + 2}]], [lindex $box $across] - [lindex $strap [expr {$across + 2}]])}]
+        if {$gap < 5.0 && [lindex $box $axis] < [lindex $strap [expr {$axis + 2}]] + $spacing &&
+            [lindex $strap $axis] < [lindex $box [expr {$axis + 2}]] + $spacing} {
+          set blocked 1
+          break
+        }
+      }
+      if {!$blocked} {
+        break
+      }
+      set position [expr {$position + $pitch}]
+    }
+    set last $position
+    set last_on($layer) $position
+    lappend walked [list $name $tech_layer $box $position]
+  }
+  return $walked
+}
+
+# Place the pins afresh on this outline in the order that they take along
+# each edge of an earlier layout. The west and east pins keep their heights;
+# each key pin group keeps its place beside the key RAM that bounds its
+# channel on the tile centre's side; the south pins are spread in proportion
+# over the new spine. Each pin then moves to the next track of its layer that
+# keeps the order, stays two tracks from the last pin on its layer and clears
+# the supply straps.
+proc place_pins_in_order {def} {
+  global die_width die_height spine_left spine_right macro_halo key_rams
+  set file [open $def]
+  set text [read $file]
+  close $file
+  if {![regexp {\nUNITS DISTANCE MICRONS (\d+) ;} $text -> units] ||
+      ![regexp {\nDIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> old_width old_height]} {
+    error "pins.tcl: no die in $def"
+  }
+  set old_width [expr {double($old_width) / $units}]
+  set old_height [expr {double($old_height) / $units}]
+  if {abs($old_height - $die_height) > 1e-6} {
+    error "pins.tcl: $def is $old_height um high, this tile $die_height um"
+  }
+
+  # Old key RAM places and the old spine, from the engines' places
+  set old_keys {}
+  foreach {- x} [regexp -all -inline {\n    - \S+ fakeram7_256x256 \+ \S+ \( (\d+) \d+ \)} $text] {
+    lappend old_keys [expr {double($x) / $units}]
+  }
+  set old_engines {}
+  foreach {- x} [regexp -all -inline {\n    - \S+ bru_engine \+ \S+ \( (\d+) \d+ \)} $text] {
+    lappend old_engines [expr {double($x) / $units}]
+  }
+  if {[llength $old_keys] != 4 || [llength $old_engines] != 4} {
+    error "pins.tcl: $def holds [llength $old_keys] key RAMs and [llength $old_engines] engines"
+  }
+  set old_keys [lsort -real $old_keys]
+  set old_spine_right [tcl::mathfunc::max {*}$old_engines]
+  set old_spine_left [expr {$old_width - $old_spine_right}]
+  set new_keys [lmap inst $key_rams {lindex [box_microns $inst] 0}]
+  set new_keys [lsort -real $new_keys]
+  set key_width [expr {[lindex [box_microns [lindex $key_rams 0]] 2] - [lindex [box_microns [lindex $key_rams 0]] 0]}]
+
+  # Edge of each pin and its place along the edge on the new outline
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set south_from [expr {$old_spine_left + $macro_halo}]
+  set south_scale [expr {($spine_right - $spine_left - 2 * $macro_halo) / ($old_spine_right - $old_spine_left - 2 * $macro_halo)}]
+  foreach edge {north south west east} {
+    set placed($edge) {}
+  }
+  foreach pin [read_def_pins $text] {
+    lassign $pin name layer shape x y
+    set distances [list north [expr {$old_height - $y}] south $y west $x east [expr {$old_width - $x}]]
+    set edge [lindex [lsort -real -stride 2 -index 1 $distances] 0]
+    switch -- $edge {
+      west {set along $y; set target $y}
+      east {set along $y; set target $y}
+      north {
+        set along $x
+        if {$x < $old_width / 2} {
+          set target [expr {$x + [lindex $new_keys 1] - [lindex $old_keys 1]}]
+        } else {
+          set target [expr {$x + [lindex $new_keys 2] - [lindex $old_keys 2]}]
+        }
+      }
+      south {
+        set along $x
+        set target [expr {$spine_left + $macro_halo + ($x - $south_from) * $south_scale}]
+      }
+    }
+    lappend placed($edge) [list $along $name $layer $shape $target]
+  }
+
+  # Walk each edge in the old order onto free tracks. Where the south pins
+  # run past the spine, their spread shrinks by half a percent a try.
+  set count 0
+  set dbu [$block getDbUnitsPerMicron]
+  foreach edge {north south west east} {
+    set entries [lsort -real -index 0 $placed($edge)]
+    set scale $south_scale
+    for {set try 0} {$try < 40} {incr try} {
+      if {$edge eq "south"} {
+        set entries [lmap entry $entries {
+          lreplace $entry 4 4 [expr {$spine_left + $macro_halo + ([lindex $entry 0] - $south_from) * $scale}]
+        }]
+      }
+      set walked [walk_edge $entries $edge]
+      set ends($edge) [lmap item $walked {lindex $item 3}]
+      if {$edge ne "south" || [tcl::mathfunc::max {*}$ends($edge)] <= $spine_right - $macro_halo} {
+        break
+      }
+      set scale [expr {$scale * 0.995}]
+    }
+    if {$edge eq "south"} {
+      puts [format "pins.tcl: south pins spread over %.1f%% of their earlier span" [expr {100 * $scale}]]
+    }
+    foreach item $walked {
+      lassign $item name tech_layer box position
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        error "pins.tcl: $def has a pin $name that this tile lacks"
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin $tech_layer {*}[lmap value $box {expr {round($value * $dbu)}}]
+      $bpin setPlacementStatus FIRM
+      incr count
+    }
+  }
+
+  # Refuse a pin pushed out of its channel or off the spine
+  foreach edge {north south} {
+    if {![info exists ends($edge)]} {
+      error "pins.tcl: no pin on the $edge edge of $def"
+    }
+  }
+  set south_last [tcl::mathfunc::max {*}$ends(south)]
+  if {$south_last > $spine_right - $macro_halo} {
+    error [format "pins.tcl: south pins reach %.3f um, past the spine's %.3f um" $south_last [expr {$spine_right - $macro_halo}]]
+  }
+  foreach position $ends(north) {
+    set inside 0
+    foreach {left right} [list [expr {[lindex $new_keys 0] + $key_width}] [lindex $new_keys 1] \
+        [expr {[lindex $new_keys 2] + $key_width}] [lindex $new_keys 3]] {
+      if {$position > $left + $macro_halo && $position < $right - $macro_halo} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      error [format "pins.tcl: a north pin at %.3f um lies outside the key RAM channels" $position]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+      error "pins.tcl: $def has no pin [$bterm getName]"
+    }
+  }
+  puts "pins.tcl: $count pins placed in the order of $def"
+}
+
 if {$pins_from ne ""} {
   copy_pins $pins_from
+} elseif {$pin_order_from ne ""} {
+  place_pins_in_order $pin_order_from
 } else {
   # North: the key stream enters through the two key RAM pin channels, the low
   # half of the beat and its valid in the west one

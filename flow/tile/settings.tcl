@@ -32,6 +32,10 @@ set engine_channel 11.0
 set engine_channel_max 12.0
 set key_channel_min 30.0
 
+# The die is at least twice as wide as it is high, less this many bump
+# pitches, because the bumps are laid out for a 2:1 tile
+set aspect_floor_pitches 0
+
 # The register port and the clock entries stand in a strip under the
 # accumulator RAMs, which must hold rows with taps
 set register_strip 20.0
@@ -54,8 +58,10 @@ set tap_distance 25
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_corner_margin 2.0
-# A grade may copy every signal pin from the layout whose place it takes
+# A grade may copy every signal pin from the layout whose place it takes, or
+# place them afresh in the order that they take along each edge of another
 set pins_from ""
+set pin_order_from ""
 
 # Power grid
 # M5 and M6 feed the spine's rails, M7 lands on the engines' M6 pins, and M8

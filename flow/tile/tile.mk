@@ -9,6 +9,10 @@ TILE_SETTINGS := flow/tile/settings.tcl $(TILE_GRADE_SETTINGS)
 # for the 1.1 GHz product
 TILE_PINS_FROM ?=
 
+# A layout in whose order along each edge a build's tile places its pins
+# afresh (make TILE_PIN_ORDER_FROM=DEF); none for the 1.1 GHz product
+TILE_PIN_ORDER_FROM ?=
+
 TILE_FLOW := $(TILE_SETTINGS) $(addprefix flow/tile/,floorplan.tcl pins.tcl pdn.tcl place.tcl scan_stitch.tcl) \
 	flow/engine/scan_swap.tcl flow/spare_cells.tcl
 TILE_CTS_FLOW := $(TILE_SETTINGS) flow/tile/cts.tcl
@@ -25,14 +29,14 @@ TILE_ENGINE_FIGURES := $(foreach corner,ss ff,$(ENGINE_VIEW_DIR)/bru_engine_$(co
 # Abstracts of the tile's RAMs for the GDS, which stay empty cells
 TILE_RAM_LEFS := $(PLATFORM_DIR)/lef/fakeram7_256x32.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef
 
-export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF TILE_GRADE_SETTINGS TILE_PINS_FROM
+export TILE_BUILD TILE_FLOW_SDC ENGINE_VIEW_DIR PNR_CROSSTALK_OFF TILE_GRADE_SETTINGS TILE_PINS_FROM TILE_PIN_ORDER_FROM
 
 .PHONY: floorplan-tile place-tile cts-tile route-tile finish-tile gds-tile signoff-tile \
 	picture-tile early-tile clean-tile views-tile
 
 # Tile floorplan, pins, power grid and scan swap
 $(TILE_BUILD)/stamps/floorplan: FORCE $(TILE_BUILD)/1_synth/bru_tile.v $(TILE_FLOW) $(TILE_FLOW_SDC) $(TILE_STAGE_INPUTS) \
-		$(TILE_RAM_LIBS) $(TILE_ENGINE_VIEWS) $(TILE_PINS_FROM)
+		$(TILE_RAM_LIBS) $(TILE_ENGINE_VIEWS) $(TILE_PINS_FROM) $(TILE_PIN_ORDER_FROM)
 	$(call content_stamp,$^,$(DONT_USE) $(THREADS) $(ENGINE_VIEW_DIR))
 
 $(TILE_BUILD)/2_floorplan/bru_tile.odb: $(TILE_BUILD)/stamps/floorplan
