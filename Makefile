@@ -342,7 +342,7 @@ ci-checks: check-slvt-engine check-step-loop check-x-engine check-x-tile check-x
 
 # Everything of the above that a landing must pass; the own checks run in a
 # second make, which finds the netlists that the flow has just written
-ci: test model-check function-engine function-tile function-metal function-1200 function-lp function-scan ci-flow early-engine early-tile-synth
+ci: test model-check function-engine function-tile function-metal function-1200 function-lp function-scan function-area ci-flow early-engine early-tile-synth
 	$(MAKE) ci-checks
 
 # Reference model self-checks and the engine's unit benches

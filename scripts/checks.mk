@@ -667,6 +667,10 @@ power_split_args = --report $(1)/report.json --instances $(1)/power/instances.ts
 
 .PHONY: power-split-1.1 power-split-engine power-split-tile
 
+# The tile split that a build's own is compared with; a build that takes
+# another tile's place names that tile's
+POWER_SPLIT_TILE_BEFORE ?= $(POWER_SPLIT_BEFORE)/bru_tile_metal_eco.tsv
+
 power-split-1.1:
 	@mkdir -p $(POWER_SPLIT_BEFORE)
 	$(POWER_SPLIT) $(call power_split_args,$(BUILD)/signoff/bru_engine_eco,bru_engine_eco,$(POWER_SPLIT_BEFORE)/bru_engine_eco.tsv) \
@@ -684,4 +688,4 @@ power-split-tile:
 	@mkdir -p $(CHECKS_BUILD)/power_split
 	$(POWER_SPLIT) $(call power_split_args,$(TILE_SIGNOFF_OUT),$(TILE_NAME),$(CHECKS_BUILD)/power_split/$(TILE_NAME).tsv) \
 	  --clock-port clk --clock-port clk_reg --datapath-pattern '$(TILE_DATAPATH)' \
-	  $(if $(wildcard $(POWER_SPLIT_BEFORE)/bru_tile_metal_eco.tsv),--compare $(POWER_SPLIT_BEFORE)/bru_tile_metal_eco.tsv)
+	  $(if $(wildcard $(POWER_SPLIT_TILE_BEFORE)),--compare $(POWER_SPLIT_TILE_BEFORE))
