@@ -110,17 +110,18 @@ proc supply_shapes {layer} {
 
 # Walk the pins of one edge in their order onto the tracks of their layers:
 # each at or past its target, past the last pin, two tracks past the last on
-# its layer, and clear of any supply strap that ends within 5 um of the edge
+# its layer, and a free track clear of any supply strap that ends within 5 um
+# of the edge, so that the router can reach it
 proc walk_edge {entries edge} {
   global die_width die_height pin_straps
   set tech [ord::get_db_tech]
   set last -1e9
   set walked {}
   foreach entry $entries {
-    lassign $entry along name layer shape target
+    lassign $entry along name layer shape target inset
     set tech_layer [$tech findLayer $layer]
     set pitch [microns [$tech_layer getPitch]]
-    set spacing [microns [$tech_layer getSpacing]]
+    set clearance [expr {[microns [$tech_layer getSpacing]] + $pitch}]
     if {![info exists pin_straps($layer)]} {
       set pin_straps($layer) [supply_shapes $layer]
     }
@@ -133,10 +134,10 @@ proc walk_edge {entries edge} {
         set position [expr {$position + $pitch}]
       }
       switch -- $edge {
-        west {set origin [list 0.0 $position]}
-        east {set origin [list $die_width $position]}
-        north {set origin [list $position $die_height]}
-        south {set origin [list $position 0.0]}
+        west {set origin [list $inset $position]}
+        east {set origin [list [expr {$die_width - $inset}] $position]}
+        north {set origin [list $position [expr {$die_height - $inset}]]}
+        south {set origin [list $position $inset]}
       }
       lassign $shape x1 y1 x2 y2
       lassign $origin px py
@@ -144,8 +145,8 @@ proc walk_edge {entries edge} {
       set blocked 0
       foreach strap $pin_straps($layer) {
         set gap [expr {max([lindex $strap $across] - [lindex $box [expr {$across + 2}]], [lindex $box $across] - [lindex $strap [expr {$across + 2}]])}]
-        if {$gap < 5.0 && [lindex $box $axis] < [lindex $strap [expr {$axis + 2}]] + $spacing &&
-            [lindex $strap $axis] < [lindex $box [expr {$axis + 2}]] + $spacing} {
+        if {$gap < 5.0 && [lindex $box $axis] < [lindex $strap [expr {$axis + 2}]] + $clearance &&
+            [lindex $strap $axis] < [lindex $box [expr {$axis + 2}]] + $clearance} {
           set blocked 1
           break
         }
@@ -170,7 +171,7 @@ proc walk_edge {entries edge} {
 # keeps the order, stays two tracks from the last pin on its layer and clears
 # the supply straps.
 proc place_pins_in_order {def} {
-  global die_width die_height spine_left spine_right macro_halo key_rams
+  global die_width die_height spine_left spine_right macro_halo key_rams engines
   set file [open $def]
   set text [read $file]
   close $file
@@ -231,7 +232,7 @@ proc place_pins_in_order {def} {
         set target [expr {$spine_left + $macro_halo + ($x - $south_from) * $south_scale}]
       }
     }
-    lappend placed($edge) [list $along $name $layer $shape $target]
+    lappend placed($edge) [list $along $name $layer $shape $target [dict get $distances $edge]]
   }
 
   # Walk each edge in the old order onto free tracks. Where the south pins
@@ -241,18 +242,32 @@ proc place_pins_in_order {def} {
   foreach edge {north south west east} {
     set entries [lsort -real -index 0 $placed($edge)]
     set scale $south_scale
+    set shift 0.0
+    if {$edge in {west east}} {
+      set pair [expr {$edge eq "west" ? {1 0} : {3 2}}]
+      set middle [expr {([lindex [box_microns [lindex $engines [lindex $pair 0]]] 3] + \
+        [lindex [box_microns [lindex $engines [lindex $pair 1]]] 1]) / 2}]
+    }
     for {set try 0} {$try < 40} {incr try} {
       if {$edge eq "south"} {
         set entries [lmap entry $entries {
           lreplace $entry 4 4 [expr {$spine_left + $macro_halo + ([lindex $entry 0] - $south_from) * $scale}]
         }]
       }
-      set walked [walk_edge $entries $edge]
+      set walked [walk_edge [lmap entry $entries {lreplace $entry 4 4 [expr {[lindex $entry 4] + $shift}]}] $edge]
       set ends($edge) [lmap item $walked {lindex $item 3}]
-      if {$edge ne "south" || [tcl::mathfunc::max {*}$ends($edge)] <= $spine_right - $macro_halo} {
+      if {$edge eq "south"} {
+        if {[tcl::mathfunc::max {*}$ends($edge)] <= $spine_right - $macro_halo} {
+          break
+        }
+        set scale [expr {$scale * 0.995}]
+      } elseif {$edge in {west east} && $try < 4} {
+        # Centre the group in the channel between the engines, as the straps
+        # push it along
+        set shift [expr {$shift + $middle - ([lindex $ends($edge) 0] + [lindex $ends($edge) end]) / 2}]
+      } else {
         break
       }
-      set scale [expr {$scale * 0.995}]
     }
     if {$edge eq "south"} {
       puts [format "pins.tcl: south pins spread over %.1f%% of their earlier span" [expr {100 * $scale}]]
@@ -277,6 +292,15 @@ proc place_pins_in_order {def} {
   foreach edge {north south} {
     if {![info exists ends($edge)]} {
       error "pins.tcl: no pin on the $edge edge of $def"
+    }
+  }
+  foreach edge {west east} pair {{1 0} {3 2}} {
+    set low [expr {[lindex [box_microns [lindex $engines [lindex $pair 0]]] 3] + $macro_halo}]
+    set high [expr {[lindex [box_microns [lindex $engines [lindex $pair 1]]] 1] - $macro_halo}]
+    foreach position $ends($edge) {
+      if {$position < $low || $position > $high} {
+        error [format "pins.tcl: a %s pin at %.3f um lies outside the engine channel, %.3f to %.3f um" $edge $position $low $high]
+      }
     }
   }
   set south_last [tcl::mathfunc::max {*}$ends(south)]
