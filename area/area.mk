@@ -84,14 +84,17 @@ checks-area: area-src
 # its engine's), the project's own checks, and the power split of both
 # against release 1.1's ECO'd engine and release 1.4's tile. The inputs are
 # built first: release 1.1's ECO'd engine, whose pins the engine copies, and
-# release 1.4's tile, in whose pin order the tile places its own and whose
-# sign-off gives its power split.
-signoff-area: area-src $(BUILD)/signoff/bru_engine_eco/report.json $(BUILD)/signoff/bru_tile_scan/report.json
+# release 1.4's tile, in whose pin order the tile places its own. Their
+# sign-off reports, which the power split reads, are needed only at the end,
+# so the build can start once make signoff and release 1.4's tile layout are
+# done.
+signoff-area: area-src
 	$(MAKE) --no-print-directory area-layouts
 	$(AREA_MAKE) gds-engine gds-tile
 	$(AREA_MAKE) signoff-engine
 	$(AREA_MAKE) signoff-tile
 	$(AREA_MAKE) $(AREA_CHECKS)
+	$(MAKE) --no-print-directory $(BUILD)/signoff/bru_engine_eco/report.json $(BUILD)/signoff/bru_tile_scan/report.json
 	$(MAKE) --no-print-directory power-split-1.1 power-split-tile-scan
 	$(AREA_MAKE) power-split-engine power-split-tile POWER_SPLIT_TILE_BEFORE=$(BUILD)/checks_scan/power_split/bru_tile_scan.tsv
 
