@@ -400,3 +400,63 @@ chain   path                                     length    inverts
 19      top ``clk_reg`` flops                    144       no
 ======= ======================================== ========= ========
 
+
+Area build
+----------
+
+Release 1.5 adds ``bru_tile_area``, release 1.4's tile built again in one
+bump pitch less, around four copies of ``bru_engine_area``. The function,
+ports, registers, results and chain map are those of ``bru_tile_scan``
+(``doc/interface.rst`` after the metal change, and the chain map above), and
+so are the constraints and partner budgets. Take
+``build/handoff/bru_engine_area`` and ``build/handoff/bru_tile_area``,
+written by ``make handoff-area``. The engine's folder holds the same files as
+``bru_engine_eco``'s less the ECO's frozen exceptions, and the tile's the
+same as ``bru_tile_scan``'s, with the build's own flat timing and scan-link
+reports and chain map.
+
+The tile is 405 x 225 um, 9 by 5 bump pitches, and the accelerator must step
+its tiles on a 405 um pitch across and 225 um up. Each tile then sees 9 by 5
+VDD bumps, the first a quarter pitch (11.25 um) in from its south-west
+corner in both directions, and 9 by 5 VSS bumps half a pitch from them, with
+16 um pads on M9. The tile does not fit a 450 um place, and a 450 um tile
+does not fit its place.
+
+The engine is 99.144 x 106.920 um. Its pins are release 1.1's ECO'd engine's,
+at the same heights on the east edge, so the same ports meet the spine in
+the same order. It stands in the tile as before: engine 0 north-west (R0),
+1 south-west (MX), 2 north-east (MY) and 3 south-east (R180), with
+10.78 um channels between each column's two engines.
+
+The tile's pins stand on the same edges, on the same layers and in the same
+order along each edge as in ``bru_tile_scan``, but not in the same places.
+The table gives each group's span along its edge in the final layouts, x for
+the north and south edges and y for the west and east edges:
+
+============ ====================== ===== ======================== ========================
+edge         ports                  pins  ``bru_tile_area`` (um)   ``bru_tile_scan`` (um)
+============ ====================== ===== ======================== ========================
+north        ``key_data[31:0]``     32    151.632 to 161.052       174.096 to 183.084
+north        ``key_valid``          1     166.620                  189.132
+north        ``key_credit``         1     237.660                  260.172
+north        ``key_data[63:32]``    32    241.884 to 251.292       264.396 to 273.804
+west         ``ct_data``            64    110.076 to 114.780       109.260 to 113.004
+west         ``ct_ready``           1     114.832                  113.040
+west         ``ct_valid``           1     114.876                  113.100
+east         ``res_data``           64    110.076 to 115.068       109.260 to 113.292
+east         ``res_ready``          1     115.088                  113.296
+east         ``res_valid``          1     115.164                  113.388
+south        ``scan_in``            20    101.244 to 303.180       119.436 to 330.636
+south        ``scan_out``           20    102.352 to 302.460       119.824 to 330.156
+south        ``reg_*``, resets      85    196.284 to 206.172       218.988 to 227.532
+south        ``clk_reg``            1     201.808                  223.632
+south        ``clk``                1     203.148                  224.988
+south        ``scan_en``            1     206.992                  229.776
+============ ====================== ===== ======================== ========================
+
+North and south pins are on M5 and M7, west and east pins on M4 and M6, as
+before. A partner that abuts the tile must take the ciphertext and result
+pins about 1 to 2 um higher than in release 1.4, and the key, register,
+clock and scan pins 22 to 28 um further west. The clock and reset entries,
+the partner budgets (590 ps key stream, 410 ps ciphertext and result), the
+M9 straps' pitch and the bump feed points per bump drop in unchanged.

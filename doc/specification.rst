@@ -950,3 +950,235 @@ miss does not stop it).
 
 Test patterns made for release 1.1's chains do not fit this build. They must
 be generated on the new chain map.
+
+Area build
+----------
+
+Release 1.5 builds the 1.1 GHz product again, engine and tile, from RTL to
+GDS in a tile one bump pitch narrower: 405 x 225 um against 450 x 225 um,
+10% less area. Sixty-four tiles take some 6.5 mm2 of the accelerator at
+450 um and 5.8 mm2 at 405 um. The engine is hardened once as
+``bru_engine_area`` and the tile ``bru_tile_area`` places four copies of it.
+``make signoff-area`` builds both levels, signs them off and runs the
+project's own checks on them. Releases 1.1 to 1.4 stay as released.
+
+The build's function is release 1.4's. Its sources are the released RTL with
+the engine ECO's patch and then the status register's patch applied, its
+constraints are release 1.1's, both levels carry spare groups placed by
+release 1.1's rule, and the tile's ``clk`` chains are balanced as under Scan
+chain balance. The benches, data and mutant draws are those of
+``bru_engine_eco`` and ``bru_tile_metal_eco``. The low-power build's clock
+gates at the top are not carried, because they change the tile's mutant
+draw.
+
+Outline
+~~~~~~~
+
+The tile is a whole number of 45 um bump pitches each way, so that every tile
+sees the same bumps, and about 2:1, which the tile floorplan check reads as a
+width within one pitch of twice the height. The height holds two engines and
+the 11 um channel between them. An engine die is at least 85.08 um tall
+around its 84 um twiddle RAMs and its two 0.54 um core margins, so the
+height needs at least 181.2 um, more than four pitches, and it stays at
+225 um. The narrowest width within one pitch of 450 um is 405 um, nine
+pitches.
+
+Two smaller tiles were worked out and are not built:
+
+* 405 x 180 um (28% less) needs engines 89 um tall around their 84 um RAMs
+  and a channel of 2 um, which moves the ciphertext and result paths onto M7
+  over the engines. The tile would sit on 36 bump pairs, and release 1.4's
+  static drop scaled to 36 pairs is 1.52% x 50 / 36 = 2.1%, over the 1.75%
+  budget.
+* A 405 um tile with engines kept at 54% (117.342 um) leaves a spine of
+  170.3 um, whose key RAM pin channels come out at about 11.8 um. That is
+  under the 14 um that a channel with rows needs, so the key RAMs' row
+  registers and serializers would have no place.
+
+The spine keeps the four key RAMs and their 30 um pin channels, and the tile
+flow builds it 206.6 um wide:
+
+=============================================== =========================
+part                                            width
+=============================================== =========================
+key RAMs                                        4 x 33.25 = 133.0 um
+pin channels                                    2 x 30 = 60.0 um
+routing gaps beside the outer key RAMs          2 x 6.48 = 12.96 um
+site grid, one site a RAM and four behind each  4 x 0.054 + 2 x 0.216 =
+pair                                            0.648 um
+spine                                           206.608 um
+=============================================== =========================
+
+The north engines' port group reaches up past the key RAM row's lower edge,
+so the flow keeps a gap of 6.48 um without rows between each outer key RAM
+and its engine for the engine's port routes. Two engines then have
+(405 - 206.608) / 2 = 99.196 um each. An engine die is a whole number of
+sites, so the widest that fits is a core of 1,816 sites and a die of
+99.144 x 106.920 um (10,600 um2), 15.5% narrower than release 1.1's
+117.342 um. The height is unchanged, so the spine-facing edge keeps its
+length and its pins. The tile floorplan raises a die narrower than twice its
+height to twice its height less ``aspect_floor_pitches`` bump pitches, 0 for
+every released build and 1 for this one.
+
+Engine RAM arrangement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1's RAM arrangement cannot be that narrow, so the area engine's
+RAMs are arranged again (``ram_arrangement shared_bank_channel`` in the
+engine settings; released engines keep ``released``). The working banks and
+twiddle RAMs keep their number, size and function, and every RAM read still
+lands in a register in the channel beside the RAM. From west to east:
+
+============================================== ======================== ================================
+part                                           release 1.1              area build
+============================================== ======================== ================================
+core margin                                    0.54 um                  0.54 um
+forward twiddle RAM, pins east                 16.72 um                 16.72 um
+twiddle pin channel, rows between halos        14.04 um                 16.20 um
+inverse twiddle RAM, pins west                 16.72 um                 16.72 um
+gap between RAM backs                          2.16 um                  2.16 um
+first bank column (banks 0 and 1), pins east   8.36 um                  8.36 um
+bank read channel, rows between halos          14.04 um                 18.69 um, shared
+second bank column (banks 2 and 3)             8.36 um, pins east       8.36 um, pins west
+east of the second column                      18.36 um with rows       2.16 um without rows
+core margin                                    0.54 um                  0.54 um
+narrowest die                                  108.48 um                92.28 um
+die built                                      117.342 um               99.144 um
+============================================== ======================== ================================
+
+A channel with rows beside a RAM is at least 14.04 um of rows between two
+2.16 um halos. In release 1.1 each bank column has its own read channel east
+of it, and the second column faces the butterflies. The area build turns the
+second column to face the first across one shared read channel and stands
+its back one halo from the core's east edge, which saves 18.36 - 2.16 =
+16.2 um. The 6.8 um that the die has beyond the narrowest goes to the two
+channels: the twiddle channel gets 16.20 um of rows and the bank read
+channel, which takes all four banks' pins, the rest (18.69 um).
+
+Every RAM stands flush with the north edge, and the rows south of the RAMs
+take the butterflies and the logic near the ports. The engine copies release
+1.1's ECO'd engine's signal pins and moves them with the east edge, so ports,
+pin order, M4 pins and their heights are unchanged. The second bank column
+reaches down to 36.72 um, so the pins from 34.6 to 42.4 um up the edge stand
+beside the bank's back and reach the rows below through the 2.16 um gap.
+
+The statement of work sets the engine's starting utilization at 54%. That
+remains the target of the 1.1 GHz product and of every released build. The
+area build departs from it on purpose, because the outline is the point of
+the build: its synthesized netlist (2,692.5 um2 of cells and 3,932.5 um2 of
+RAM) starts at 63.8% of the 98.064 x 105.84 um core, counted as under
+Floorplan, and the engine floorplan check holds the build within a point of
+its own figure (``AREA_ENGINE_UTILIZATION``), not of 54%. The check also
+holds the RAMs' pin edges to the arrangement that the settings name.
+
+The arrangement was proved by a floorplan and placement trial before the
+rest was built (*Area build, 2026-12-27*). At placement the worst setup at
+SS was +47.8 ps, on a multiplier operand path (release 1.1's engine: +38.3
+ps), the RAM reads into their registers had +598.7 ps (banks) and +600.8 ps
+(twiddle RAMs) against +591.0 and +599.1 ps in release 1.1's engine, and the
+global route ended without overflow (4,034 tracks over at its first pass, 0
+after its extra passes).
+
+Power grid and drop
+~~~~~~~~~~~~~~~~~~~
+
+The accelerator steps its tiles on a 405 um pitch across and 225 um up. Every
+tile then sees the same bumps, 9 by 5 VDD and 9 by 5 VSS with 16 um pads on
+M9. The VDD bumps stand a quarter pitch in from the tile's south-west corner
+in both directions, and the VSS bumps half a pitch from them. The tile's
+sign-off takes one feed point on each of the three M9 straps under each
+bump, 135 of each net.
+
+The tile draws about 103 mW from 45 bump pairs instead of 50, so each bump
+carries 50 / 45 = 1.11 times the current. Release 1.4's static drop of
+1.52% scales to 1.52% x 50 / 45 = 1.69% of the 1.75% budget. The engine's
+0.75% is counted from its own M6 pins and does not depend on the bumps, but
+its cells stand in a narrower core with its RAMs in new places, so it was
+measured on the first engine layout before any timing work: 1.17% (VSS) and
+1.11% (VDD), over the 0.75% budget. The peak lay at the west end of the bank
+read channel, where the tree's root buffer and the RAMs' tap buffers stand
+together on rails that only reach M5 straps to the east, every 5.4 um. The
+area engine's M5 straps are every 2.7 um instead (``strap_m5`` in its
+settings), which took the drop to 0.35% (VDD) and 0.30% (VSS). The M5
+tracks that the straps take raised the global route's overflow at its first
+pass from 4,034 to 5,207 tracks (0 at the end of both), setup repair then
+added 522 cells on the global routes against 3, and sign-off read setup at
++39.6 ps against +18.9 ps and power at 19.50 mW against 18.98 mW.
+The tile's drop was read on its first layout, routed from its first
+placement with no timing trial between: 1.44% (VDD, at engine 2's supply
+pins) and 1.10% (VSS), under the 1.75% budget and under the 1.69% that
+scaling gave. The tile's M7 landing and M8 straps are therefore release
+1.4's, and the low-power build's power recovery is not used.
+
+Targets and margins
+~~~~~~~~~~~~~~~~~~~
+
+The build keeps release 1.1's targets, with the outlines and margins below:
+
+=========================================== =================================================================
+target                                      value
+=========================================== =================================================================
+``clk``, mission mode and shift             0.909 ns and 5 ns
+``clk_reg``, both modes                     5 ns
+setup and hold uncertainty                  27 ps and 8 ps
+port input and output delay                 590 ps key stream, 410 ps ciphertext and result, 2,500 ps
+                                            register port, from the mean clock arrival
+scan input and output delay in shift        2.5 ns
+RAM power                                   2.0 mW each ``fakeram7_256x256``, 1.0 mW every other RAM
+static drop                                 0.75% in an engine from its pins, 1.75% in the tile from the
+                                            bumps
+engine outline                              at most 99.144 x 106.920 um (``die_area_um2`` at most 10,601),
+                                            starting utilization as above, ports and pin order of release
+                                            1.1's ECO'd engine
+tile outline                                405 x 225 um (``die_area_um2`` at most 91,125), channels
+                                            between engines at most 12 um, pins placed afresh in release
+                                            1.4's order on every edge
+spare cells                                 groups at both levels by release 1.1's rule (Spare cells)
+SLVT share of cells                         at most 28% at each level
+step loop, step                             at most 12 cycles, at most 7,600 cycles
+``clk`` chain lengths                       within two flops of each other
+setup at sign-off, both levels              at least +10 ps
+hold repair margin                          10 ps engine, 5 ps tile, as in release 1.1
+flat timing, both modes, SS and FF          0 or better
+tile tree's mean insertion, SS and FF       no later than release 1.1's 325.3 ps and 179.6 ps
+=========================================== =================================================================
+
+The die areas and the setup margin are goals in the build's limits. The
+setup margin is the one that release 1.3 keeps when a build spends slack. As
+in releases 1.3 and 1.4, the tile tree's mean insertion stays no later than
+release 1.1's, because the key inputs have the least room in the flat
+timing, and every tile layout is judged by the flat key-input figures, which
+the flat timing check reports, as well as by sign-off's.
+
+Tile layout
+~~~~~~~~~~~
+
+The tile follows release 1.4's floorplan and flow (its LVT tree, scan
+segments, key input repair and hold trim), with these differences:
+
+* The die is 405 um wide, the engines 99.144 um, and the spine 206.712 um
+  between them, with key RAM pin channels of 30.02 um, routing gaps of
+  6.48 um beside the outer key RAMs, accumulator RAM channels of 34.61 um and
+  engine channels of 10.78 um.
+* The tile places its pins afresh (``pin_order_from``), in the order that
+  they take along each edge of release 1.4's tile. Each key pin group keeps
+  its place beside the key RAM that bounds its channel on the tile centre's
+  side, the south pins are spread over the narrower spine, and the west and
+  east pins are centred in the channels between the engines. Each pin then
+  takes the next track of its layer that keeps the order, stands two tracks
+  from the last pin on its layer and keeps a free track from any supply
+  strap that reaches the edge. Release 1.1's pins, which the other derivative
+  tiles copy, would put the east edge's pins 45 um outside this die.
+  Sign-off's frozen comparison holds the tile's ports and pin order to
+  release 1.4's tile, and the engine's to release 1.1's ECO'd engine.
+
+The RAM arrangement, the engine's pin copy and M5 straps, the aspect floor
+and the pin placement are chosen by the build's configuration (``area/``),
+and every released build keeps its own. ``make signoff``, ``make
+signoff-1200`` and ``make signoff-lp`` keep their comparisons of release
+1.1's ten, release 1.2's four and release 1.3's four DEF and GDS files with
+their run records' sums, and ``make signoff-scan`` gains one of release
+1.4's two (``make check-layout-sums-1.4``).
+
+A tile of this build does not drop into a 450 um place. The accelerator's
+tile pitch, bump array and partner routes must be laid out for 405 um.
