@@ -65,3 +65,8 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-27,bru_tile_scan,trial K12 signoff timing,runs/2026-12-27-balanced-scan.rst,49.0,0.0,9.1,0,0,4353.3
 2026-12-27,bru_tile_scan,record signoff,runs/2026-12-27-balanced-scan.rst,49.0,0.0,9.1,0,0,4423.2
 2026-12-27,bru_tile_scan,release signoff,runs/2026-12-27-release-1.4.rst,49.0,0.0,9.1,0,0,4423.2
+2026-12-27,bru_engine_area,place,runs/2026-12-27-area-build.rst,47.8,0.0,-4.8,0,,3044.4
+2026-12-27,bru_engine_area,M5 5.4 um signoff,runs/2026-12-27-area-build.rst,18.9,0.0,10.0,0,0,3219.9
+2026-12-27,bru_engine_area,record signoff,runs/2026-12-27-area-build.rst,39.6,0.0,12.3,0,0,3278.2
+2026-12-27,bru_tile_area,place,runs/2026-12-27-area-build.rst,52.0,0.0,-4.9,,,
+2026-12-27,bru_tile_area,record signoff,runs/2026-12-27-area-build.rst,39.9,0.0,2.5,35,0,4471.2

@@ -23,6 +23,18 @@ bru_engine_1200,setup_slack_ns,0.018952
 bru_engine_1200,synth_cells,19036
 bru_engine_1200,timed_endpoints,14158
 bru_engine_1200,wire_length_um,155471
+bru_engine_area,cell_area_um2,3278.2
+bru_engine_area,core_area_um2,10379.1
+bru_engine_area,die_area_um2,10600.5
+bru_engine_area,excepted_endpoints,0
+bru_engine_area,exceptions,2
+bru_engine_area,hold_slack_ns,0.012346
+bru_engine_area,period_ns,0.909
+bru_engine_area,power_mw,19.502
+bru_engine_area,setup_slack_ns,0.039562
+bru_engine_area,synth_cells,18487
+bru_engine_area,timed_endpoints,14158
+bru_engine_area,wire_length_um,146214
 bru_engine_eco,cell_area_um2,3230.04
 bru_engine_eco,core_area_um2,12305.2
 bru_engine_eco,die_area_um2,12546.2
@@ -79,6 +91,22 @@ bru_tile_1200,setup_slack_ns,0.013411
 bru_tile_1200,synth_cells,23447
 bru_tile_1200,timed_endpoints,28976
 bru_tile_1200,wire_length_um,400179
+bru_tile_area,bench_step_cycles,7169
+bru_tile_area,bench_steps_from_ns,36657
+bru_tile_area,bench_steps_to_ns,81350
+bru_tile_area,cell_area_um2,4471.2
+bru_tile_area,core_area_um2,90979.2
+bru_tile_area,die_area_um2,91125
+bru_tile_area,excepted_endpoints,388
+bru_tile_area,exceptions,16
+bru_tile_area,hold_slack_ns,0.002547
+bru_tile_area,max_delays_ns,0.909
+bru_tile_area,period_ns,0.909
+bru_tile_area,power_mw,104.971
+bru_tile_area,setup_slack_ns,0.039857
+bru_tile_area,synth_cells,22202
+bru_tile_area,timed_endpoints,28976
+bru_tile_area,wire_length_um,387359
 bru_tile_eco,bench_step_cycles,7169
 bru_tile_eco,bench_steps_from_ns,36657
 bru_tile_eco,bench_steps_to_ns,81350
