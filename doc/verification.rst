@@ -232,6 +232,22 @@ Known weaknesses
   holds 1,020 hold buffers on scan links against 1,311 in release 1.1's
   tile; no stitch that groups flops by clock gate was tried.
 
+* The area build's tile keeps 8 ps of hold on the key inputs after the trim
+  stage in the flow's view, and sign-off reads +2.5 ps there, 5.5 ps lower,
+  where release 1.4's tile read 4.9 ps higher. The trim margin was carried
+  from release 1.4 and not tuned for this layout, whose flat key-input setup
+  (+37.8 ps) leaves room for a larger one; no build with a larger margin was
+  run.
+* The area build's pins are placed by the build's own script in release
+  1.4's order. Sign-off's frozen check judges the order along each edge and
+  the routed layout judges their access; no check compares the pins' places
+  with an accelerator floorplan, which is laid out for 405 um tiles by the
+  integrator.
+* The area engine's floorplan check holds its RAMs' pin edges to the
+  arrangement that the settings name. It is seen to fail on the unit case
+  (``tests/test_check_floorplan.py``, a bank turned from its arrangement)
+  and not on a full engine layout.
+
 What sign-off leaves out
 ------------------------
 

@@ -150,3 +150,31 @@ SLVT 0% at both levels, four-state runs, scan shift through every chain
 floorplan checks with spares and chain balance, RAM power within 1%, flat
 timing and scan links as above, and the port register arrivals
 (``make checks-area``).
+
+Power split
+-----------
+
+``make power-split-engine-area power-split-tile-area`` on the record runs'
+sign-off reports, against release 1.1's ECO'd engine and release 1.4's tile
+from release 1.4's run (mW in the workload, cells in brackets):
+
+============================ ====================== ====================== ====================== ======================
+class                        ``bru_engine_eco``     ``bru_engine_area``    ``bru_tile_scan``      ``bru_tile_area``
+============================ ====================== ====================== ====================== ======================
+flip-flops                   4.500 (3,103)          4.452 (3,098)          5.280 (6,133)          5.273 (6,128)
+multipliers and reductions   3.575 (9,271)          3.426 (8,982)          0.530 (9,030)          0.544 (8,992)
+data path, other             2.539 (8,028)          2.763 (8,457)          1.326 (11,022)         1.285 (11,109)
+clock buffers                1.848 (295)            2.270 (397)            2.747 (526)            2.821 (497)
+clock gates                  0.247 (35)             0.225 (35)             0.051 (43)             0.044 (43)
+hold buffers, scan links     0.043 (278)            0.068 (463)            0.048 (1,020)          0.051 (1,091)
+hold buffers, key inputs     0.016 (188)            0.015 (174)            0.059 (266)            0.035 (156)
+hold buffers, RAM inputs     0.001 (40)             0.002 (111)            0.000 (22)             0.054 (567)
+hold buffers, other          0.012 (305)            0.022 (413)            0.020 (356)            0.051 (441)
+whole level                  19.05                  19.50                  103.08                 104.97
+============================ ====================== ====================== ====================== ======================
+
+The engine's 0.45 mW more is mostly its clock tree (102 more buffers in
+the narrower core, +0.42 mW), and the tile's 1.89 mW more is mostly its
+four engines. The tile's hold buffers on RAM inputs grew from 22 to 567
+(+0.054 mW); the tree's earlier arrival and the RAM clock lead were not
+looked into further, since the whole tile's hold buffers take 0.19 mW.
