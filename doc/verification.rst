@@ -235,9 +235,10 @@ Known weaknesses
 * The area build's tile keeps 8 ps of hold on the key inputs after the trim
   stage in the flow's view, and sign-off reads +2.5 ps there, 5.5 ps lower,
   where release 1.4's tile read 4.9 ps higher. The trim margin was carried
-  from release 1.4 and not tuned for this layout, whose flat key-input setup
-  (+37.8 ps) leaves room for a larger one; no build with a larger margin was
-  run.
+  from release 1.4 and not tuned for this layout. A trial with a 16 ps margin
+  took one buffer off instead of 48 and read +9.3 ps of hold at sign-off, with
+  the flat key-input setup down from +37.8 to +18.0 ps; it was not carried
+  into the release (*Area build, 2026-12-27*).
 * The area build's pins are placed by the build's own script in release
   1.4's order. Sign-off's frozen check judges the order along each edge and
   the routed layout judges their access; no check compares the pins' places

@@ -139,9 +139,14 @@ The worst hold at sign-off is on the key inputs (``key_data[31]`` into
 ``u_key_port.pin_data[31]``), where the key input hold trim leaves 8 ps in
 the flow's view of the extracted routes, which sign-off reads 5.5 ps lower
 on this layout (in release 1.4's it read 4.9 ps higher). It passes, but it
-is the smallest hold margin of any released tile. A larger trim margin
-would give it back at the cost of some of the flat key-input setup, of which
-this layout has +37.8 ps; no such build was run. The shorter tree (242.7 ps
+is the smallest hold margin of any released tile. A trial built the tile
+again with a 16 ps trim margin (``build/trials/area_k16``, judged by
+``signoff run ... --only timing`` and ``make flat-timing-area`` on that
+run): the trim took one hold buffer off the key inputs instead of 48,
+sign-off read +9.3 ps of hold and the same +39.9 ps of setup, and the flat
+key inputs had +18.0 ps of setup and +49.4 ps of hold. The release keeps
+the 8 ps margin that the record run was built with, because the trial came
+after the release run had started. The shorter tree (242.7 ps
 at SS against 286.7 ps) comes from the 45 um narrower die.
 
 The project's own checks on these layouts passed: step loop 10 cycles,
