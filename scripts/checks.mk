@@ -131,10 +131,12 @@ LAYOUT_SUMS_1_1 := runs/release-1.1-layouts.sha256
 LAYOUT_SUMS_1_2 := runs/release-1.2-layouts.sha256
 LAYOUT_SUMS_1_3 := runs/release-1.3-layouts.sha256
 LAYOUT_SUMS_1_4 := runs/release-1.4-layouts.sha256
+LAYOUT_SUMS_1_5 := runs/release-1.5-layouts.sha256
 LAYOUT_SUMS_BAD := $(CHECKS_BUILD)/layout_sums_bad
 
 .PHONY: check-layout-sums-1.1 test-layout-sums-1.1 check-layout-sums-1.2 test-layout-sums-1.2
 .PHONY: check-layout-sums-1.3 test-layout-sums-1.3 check-layout-sums-1.4 test-layout-sums-1.4
+.PHONY: check-layout-sums-1.5 test-layout-sums-1.5
 .PHONY: check-grade-bench test-grade-bench
 
 check-layout-sums-1.1:
@@ -148,6 +150,9 @@ check-layout-sums-1.3:
 
 check-layout-sums-1.4:
 	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_4)
+
+check-layout-sums-1.5:
+	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_5)
 
 # The check with a tile DEF listed as a copy whose version 5.8 reads 5.7:
 # $(call layout_sums_test,TARGET,LIST,DEF)
@@ -179,6 +184,9 @@ test-layout-sums-1.3: | $(BUILD)
 
 test-layout-sums-1.4: | $(BUILD)
 	$(call layout_sums_test,test-layout-sums-1.4,$(LAYOUT_SUMS_1_4),build/bru_tile_scan/6_final/bru_tile.def)
+
+test-layout-sums-1.5: | $(BUILD)
+	$(call layout_sums_test,test-layout-sums-1.5,$(LAYOUT_SUMS_1_5),build/bru_tile_area/6_final/bru_tile.def)
 
 # Bench entries of the 1.2 GHz grade's, the low-power build's, the scan
 # build's and the area build's design files against the locked design files
