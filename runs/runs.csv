@@ -71,3 +71,5 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-27,bru_tile_area,place,runs/2026-12-27-area-build.rst,52.0,0.0,-4.9,,,
 2026-12-27,bru_tile_area,record signoff,runs/2026-12-27-area-build.rst,39.9,0.0,2.5,35,0,4471.2
 2026-12-27,bru_tile_area,trial key trim 16 signoff timing,runs/2026-12-27-area-build.rst,39.9,0.0,9.3,35,,
+2026-12-27,bru_engine_area,release signoff,runs/2026-12-27-release-1.5.rst,39.6,0.0,12.3,0,0,3278.2
+2026-12-27,bru_tile_area,release signoff,runs/2026-12-27-release-1.5.rst,39.9,0.0,2.5,35,0,4471.2
