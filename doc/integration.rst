@@ -59,7 +59,10 @@ Scan
 ----
 
 You enter and leave shift mode only while ``rst_n`` and ``rst_reg_n`` are
-both asserted. The tile has 20 chains on ``scan_in[19:0]`` and
+both asserted. Hold ``rst_n`` low for at least 32 ``clk`` cycles and
+``rst_reg_n`` for at least 4 ``clk_reg`` cycles after ``scan_en`` falls,
+because the reset synchronizers are on the chains and come out of shift
+holding scan data. The tile has 20 chains on ``scan_in[19:0]`` and
 ``scan_out[19:0]``. Every link inverts, because the kit's scan flip-flops
 have only an inverted output. The balanced-scan build of release 1.4 maps
 the chains differently (below).

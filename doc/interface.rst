@@ -51,8 +51,9 @@ credit, at most one a cycle. The buffer holds 4,096 beats, one step.
 
 * After ``rst_n`` is released the tile waits 16 cycles and then returns
   4,096 credits on 4,096 consecutive cycles.
-* During each step's pointwise phase every drained beat slot is returned as
-  one credit, in the order in which the slots drained, at one a cycle.
+* From each step's pointwise phase on, the step's 4,096 drained beat slots
+  are returned as credits on consecutive cycles, in the order in which they
+  drained.
 * A beat that arrives while the fabric holds no credit (more beats than
   credits so far) is dropped and sets the error bit ``key_overrun``. The
   credit count is unchanged.
@@ -101,9 +102,9 @@ Result port
 ~~~~~~~~~~~
 
 A transfer takes place when ``res_valid`` and ``res_ready`` are both 1. The
-tile holds ``res_data`` until then. A result is 1,024 beats in the
-accumulator beats' format, ``j`` = beat number. Results leave in the order
-in which their ciphertexts arrived. The next ciphertext's first beat is
+tile holds ``res_valid`` and ``res_data`` until then. A result is 1,024
+beats in the accumulator beats' format, ``j`` = beat number. Results leave
+in the order in which their ciphertexts arrived. The next ciphertext's first beat is
 taken only after the previous result's last beat has left the accumulator.
 
 Register port
@@ -111,35 +112,45 @@ Register port
 
 The register port uses a four-phase handshake in the ``clk_reg`` domain:
 
-1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
-   raises ``reg_req``. It holds all four until ``reg_ack`` is 1.
+1. The requester sets ``reg_write``, ``reg_addr`` and ``reg_wdata`` no later
+   than the cycle in which it raises ``reg_req``. It holds all four until
+   ``reg_ack`` is 1.
 2. The tile carries out the request and raises ``reg_ack``. For a read,
    ``reg_rdata`` holds the value while ``reg_ack`` is 1. For a write it is 0.
 3. The requester drops ``reg_req``. The tile then drops ``reg_ack``.
 4. The next request may start once ``reg_ack`` is 0.
 
-A request crosses into the core clock and back, so it takes several
-``clk_reg`` cycles. The tile carries out requests in the order they are
-made, one at a time.
+A request crosses into the core clock and back. Out of both resets,
+``reg_ack`` rises at most 8 ``clk_reg`` cycles after ``reg_req`` rises and
+falls at most 3 ``clk_reg`` cycles after ``reg_req`` falls. The tile carries
+out requests in the order they are made, one at a time.
 
 Resets at the register port:
 
 * ``rst_n`` alone: a request that was under way when ``rst_n`` was asserted
   is acknowledged after the core has left reset, without being carried out
-  (a read returns 0), and sets the port's ``aborted`` bit. A request that
-  starts while the core is in reset waits until the core has left reset and
-  is then carried out. Register ``0xFFFF`` is served by the port itself and
-  answers at once in every case.
+  (a read returns 0), and sets the port's ``aborted`` bit, unless the core
+  answered it first. A request that starts while the core is in reset waits
+  until the core has left reset and is then carried out. In the first 3
+  ``clk_reg`` cycles after ``rst_n`` falls, a request under way may still be
+  acknowledged normally, with its read data and without ``aborted``, and a
+  request raised in those cycles may be aborted instead of waiting. A read
+  that does not set ``aborted`` therefore always returns its register's
+  value. Register ``0xFFFF`` is served by the port itself and answers within
+  4 ``clk_reg`` cycles in every case.
 * ``rst_reg_n`` alone: ``reg_ack`` falls and a request under way is lost. A
-  write under way may or may not have been carried out. After the release,
-  the port takes a new request once both sides of the crossing are idle,
-  which takes at most 8 ``clk_reg`` cycles.
+  write under way may or may not have been carried out. ``rst_reg_n`` clears
+  ``aborted``, and a request that it loses never sets ``aborted``, even one
+  that ``rst_n`` cut first. After the release, the port takes a new request
+  once both sides of the crossing are idle, which takes at most 8 ``clk_reg``
+  cycles.
 * Both together: all registers take their reset values.
 
 Registers
 ~~~~~~~~~
 
 Addresses are word addresses. Reads of unlisted addresses return 0 and
+writes to them are ignored. Bits outside a register's fields read 0, and
 writes to them are ignored.
 
 ======== ============ ====== ==================================================================
@@ -188,7 +199,13 @@ partial twiddle word                               missing lanes take their stag
 access in the first cycle after ``rst_n`` ends     ``ct_ready`` and ``key_credit`` are 0; register requests
                                                    wait for the crossing; a key beat is dropped
 access in the first cycle after ``rst_reg_n`` ends a request is taken once both sides are idle
-request under way when ``rst_n`` is asserted       acknowledged after release, not carried out, ``aborted`` set
+request under way when ``rst_n`` is asserted       acknowledged after release, not carried out, ``aborted``
+                                                   set, or acknowledged normally with its read data and
+                                                   ``aborted`` left at 0 in the first 3 ``clk_reg`` cycles
+                                                   after ``rst_n`` falls
+request raised while the core is in reset          waits and is carried out after release, or, if raised
+                                                   in the first 3 ``clk_reg`` cycles after ``rst_n`` falls,
+                                                   aborted as above
 request under way when ``rst_reg_n`` is asserted   lost, no acknowledge; a write may or may not be carried out
 ================================================== ===========================================================
 
@@ -267,4 +284,4 @@ Scan
 ~~~~
 
 ``scan_in`` and ``scan_out`` are joined to the chains when the scan flip-flops
-are stitched in the layout. In the RTL ``scan_out`` is 0.
+are stitched in the layout. In the RTL of both levels ``scan_out`` is 0.

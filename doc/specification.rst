@@ -362,11 +362,12 @@ Modes
 
 ``func`` is the mission mode. ``shift`` is scan shift: ``scan_en`` is 1 and
 both clocks run at 200 MHz. You enter and leave shift mode only while the
-core slice is in reset (``rst_n`` and ``rst_reg_n`` low). Each engine has 4
-scan chains. The tile has 20: tile chain ``4e + c`` runs through engine
-``e``'s chain ``c``, chains 16 to 18 hold the top's ``clk`` flip-flops and
-chain 19 holds the ``clk_reg`` flip-flops. No chain ends on a synchronizer's
-first stage.
+core slice is in reset (``rst_n`` and ``rst_reg_n`` low). Hold ``rst_n`` low
+for at least 32 ``clk`` cycles and ``rst_reg_n`` for at least 4 ``clk_reg``
+cycles after ``scan_en`` falls. Each engine has 4 scan chains. The tile has
+20: tile chain ``4e + c`` runs through engine ``e``'s chain ``c``, chains 16
+to 18 hold the top's ``clk`` flip-flops and chain 19 holds the ``clk_reg``
+flip-flops. No chain ends on a synchronizer's first stage.
 
 Memories
 --------
