@@ -193,8 +193,7 @@ configuration or twiddle write while enable is 1   ignored; ``config_locked`` is
 writing 0 to ``enable``                            no effect
 ciphertext offered while enable is 0               not taken (``ct_ready`` stays 0)
 key beat without a credit                          dropped; ``key_overrun`` is set
-error bit set by hardware in the cycle it is       stays set (setting wins)
-cleared by a write
+error bit set by hardware as a write clears it     stays set (setting wins)
 partial twiddle word                               missing lanes take their staging registers' values
 access in the first cycle after ``rst_n`` ends     ``ct_ready`` and ``key_credit`` are 0; register requests
                                                    wait for the crossing; a key beat is dropped

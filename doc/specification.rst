@@ -335,9 +335,11 @@ Asserted alone, it:
 * leaves the RAM contents as they were. The tile keeps no record of whether
   a table was written whole before the reset, so you write both twiddle
   tables again before you set the enable bit;
-* ends a register request that was under way: the request is acknowledged
-  after the core leaves reset, without being carried out, and the port's
-  abort bit is set. Requests made while the core is in reset wait.
+* ends a register request that was under way, which is then acknowledged
+  after the core leaves reset, without being carried out, with the port's
+  abort bit set. A request that the core answered just before its reset may
+  instead be acknowledged normally (*Quillback-BRU interface*, "Register
+  port"). Requests made while the core is in reset wait.
 
 After ``rst_n`` is released, the key port waits 16 cycles and then returns
 4,096 credits, one a cycle.
