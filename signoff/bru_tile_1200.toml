@@ -147,11 +147,17 @@ scheme = "synchroniser"
 from = ["u_reg_bridge.cross_req", "u_reg_bridge.cross_ack"]
 reason = "four-phase request and acknowledge levels, each through a two-flop synchronizer"
 
-# Address, data and read data are held while the levels cross
+# Address and data are held while the levels cross
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.hold_write", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata", "u_reg_bridge.core_rdata"]
+from = ["u_reg_bridge.hold_write", "u_reg_bridge.hold_addr", "u_reg_bridge.hold_wdata"]
 reason = "held stable from before the request rises until after the acknowledge is seen, and taken only on the synchronized level"
+
+# Read data is loaded before the acknowledge rises and kept across a core reset
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.core_rdata"]
+reason = "loaded only in the access cycle, out of core reset, before the acknowledge rises; no reset clears it and the next load waits for the acknowledge to fall, which waits for the request to fall; taken only on the synchronized acknowledge"
 
 # Scan inputs into the engines' chains: in mission mode scan_en is held at 0,
 # so no flop of an engine captures them; shift mode times them against clk

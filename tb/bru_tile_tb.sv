@@ -1079,6 +1079,96 @@ module bru_tile_tb;
     expect_reg(REG_PORT_STATUS, 32'h0, $sformatf("sweep %0d: port_status", d));
   endtask
 
+  // rst_n alone at minimum length, started d cycles into a request. A read
+  // that the core answered before the reset returns the register's value;
+  // any other request is aborted and acknowledged after the release. A write
+  // is never carried out after the release.
+  task automatic core_sweep_point(input int d, input int op);
+    logic [31:0] value;
+    logic [31:0] data;
+    logic [31:0] port;
+    logic lost;
+    realtime ack_time;
+    value = 32'h0000_8000 | 32'(d);
+
+    // Start the request from a known register value
+    case (op)
+      0: begin
+        reg_write_word(REG_Q_HIGH, value);
+        reg_start(1'b0, REG_Q_HIGH, '0);
+      end
+      1: reg_start(1'b1, REG_Q_HIGH, value);
+      default: begin
+        enable_zero = 1'b0;
+        reg_start(1'b1, REG_CONTROL, 32'h1);
+      end
+    endcase
+    @(posedge reg_req);
+    repeat (d) @(posedge clk);
+    #(0.3);
+
+    // Reset the core alone, at its minimum length
+    rst_n = 1'b0;
+    #(32.0 * period_ns + 0.001);
+    rst_n = 1'b1;
+    reg_finish(data, lost);
+    ack_time = ack_rise_time;
+    if (lost) fail($sformatf("rst_n sweep %0d: the request under way was lost", d));
+
+    // Check the outcome against aborted
+    reg_read(REG_PORT_STATUS, port);
+    if ((port & PORT_ABORTED) != 0) begin
+      if (data !== 32'h0) fail($sformatf("rst_n sweep %0d: the aborted request returned %08h", d, data));
+      if (ack_time <= rst_n_rise_time) begin
+        fail($sformatf("rst_n sweep %0d: the aborted request was acknowledged while the core was in reset", d));
+      end
+      reg_write_word(REG_PORT_STATUS, PORT_ABORTED);
+    end else if (op == 0 && data !== value) begin
+      fail($sformatf("rst_n sweep %0d: the read of q_high returned %08h without aborted, expected %08h", d, data,
+                     value));
+    end
+    expect_reg(REG_Q_HIGH, 32'h0, $sformatf("rst_n sweep %0d: q_high", d));
+    expect_reg(REG_CONTROL, 32'h0, $sformatf("rst_n sweep %0d: control", d));
+    expect_reg(REG_PORT_STATUS, 32'h0, $sformatf("rst_n sweep %0d: port_status", d));
+  endtask
+
+  // rst_reg_n alone at minimum length, started d cycles into a request. A
+  // request not yet acknowledged is lost, a write lands whole or not at all,
+  // and the port takes the next request.
+  task automatic port_sweep_point(input int d, input bit write);
+    logic [31:0] previous;
+    logic [31:0] value;
+    logic [31:0] data;
+    logic lost;
+    previous = 32'h0000_4000 | 32'(d);
+    value = 32'h0000_2000 | 32'(d);
+
+    // Start the request from a known register value
+    reg_write_word(REG_Q_HIGH, previous);
+    reg_start(write, REG_Q_HIGH, value);
+    @(posedge reg_req);
+    repeat (d) @(posedge clk);
+    #(0.3);
+
+    // Reset the register port alone, at its minimum length
+    rst_reg_n = 1'b0;
+    #(4.0 * reg_period_ns + 0.001);
+    rst_reg_n = 1'b1;
+    reg_finish(data, lost);
+    if (!lost && !write && data !== previous) begin
+      fail($sformatf("rst_reg_n sweep %0d: the read of q_high returned %08h, expected %08h", d, data, previous));
+    end
+
+    // Check the register and the port after the release
+    reg_read(REG_Q_HIGH, data);
+    if (data !== previous && !(write && data === value)) begin
+      fail($sformatf("rst_reg_n sweep %0d: q_high reads %08h after a %s of %08h over %08h", d, data,
+                     write ? "write" : "read", value, previous));
+    end
+    if (!write && data !== previous) fail($sformatf("rst_reg_n sweep %0d: a read changed q_high", d));
+    expect_reg(REG_PORT_STATUS, 32'h0, $sformatf("rst_reg_n sweep %0d: port_status", d));
+  endtask
+
   // Register map at the mission clk_reg, and both resets swept over a request
   task automatic run_regs();
     logic [31:0] data;
@@ -1206,6 +1296,23 @@ module bru_tile_tb;
     for (int d = 0; d < request_cycles; d++) begin
       sweep_point(d, d % 4);
     end
+
+    // The core's reset alone from each cycle of a read, a write and an enable
+    $display("[%0t] rst_n alone swept over %0d cycles of a request", $time, request_cycles);
+    for (int op = 0; op < 3; op++) begin
+      for (int d = 0; d < request_cycles; d++) begin
+        core_sweep_point(d, op);
+      end
+    end
+
+    // The port's reset alone from each cycle of a read and a write
+    $display("[%0t] rst_reg_n alone swept over %0d cycles of a request", $time, request_cycles);
+    for (int op = 0; op < 2; op++) begin
+      for (int d = 0; d < request_cycles; d++) begin
+        port_sweep_point(d, op == 1);
+      end
+    end
+    reg_write_word(REG_Q_HIGH, 32'h0);
 
     // Normal work afterwards
     $display("[%0t] ciphertexts after the sweep", $time);

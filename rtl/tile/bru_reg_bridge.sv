@@ -170,38 +170,45 @@ module bru_reg_bridge (
     if (core_reset) begin
       armed <= 1'b0;
       pending <= 1'b0;
-      cross_ack <= 1'b0;
     end else begin
       pending <= start;
       if (!cross_req_sync) begin
         armed <= 1'b1;
-        cross_ack <= 1'b0;
-      end else begin
-        if (start) begin
-          armed <= 1'b0;
-        end
-        if (pending) begin
-          cross_ack <= 1'b1;
-        end
+      end else if (start) begin
+        armed <= 1'b0;
       end
     end
   end
 
+  // The acknowledge and the read data stay out of the core reset. The port
+  // side sees that reset two clk_reg cycles late, so it may still take an
+  // acknowledge that the reset would otherwise cut short, with its data.
+  // The acknowledge falls only once the request is seen low, which the
+  // request synchronizer's reset value holds off until the core is back.
+  always_ff @(posedge clk) begin
+    if (!cross_req_sync) begin
+      cross_ack <= 1'b0;
+    end else if (pending && !core_reset) begin
+      cross_ack <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pending && !core_reset) begin
+      core_rdata <= rdata;
+    end
+  end
+
+  // Access registers
   always_ff @(posedge clk) begin
     if (core_reset) begin
       write <= 1'b0;
       addr <= 16'd0;
       wdata <= 32'd0;
-      core_rdata <= 32'd0;
-    end else begin
-      if (start) begin
-        write <= hold_write;
-        addr <= hold_addr;
-        wdata <= hold_wdata;
-      end
-      if (pending) begin
-        core_rdata <= rdata;
-      end
+    end else if (start) begin
+      write <= hold_write;
+      addr <= hold_addr;
+      wdata <= hold_wdata;
     end
   end
 
