@@ -393,7 +393,7 @@ signoff-checks: checks check-floorplan-engine check-spares-engine check-spares-e
 	check-floorplan-tile check-floorplan-tile-eco check-floorplan-tile-metal \
 	check-ram-power-engine check-ram-power-tile \
 	flat-timing scan-links flat-timing-eco scan-links-eco flat-timing-metal scan-links-metal \
-	check-layout-sums-1.1
+	check-engine-sums-1.1
 
 # Hand-off folders in build/handoff: each level before and after the ECO, the
 # tile after the metal-only change, and the flat checks of each, every folder

@@ -80,7 +80,8 @@ AREA_CHECKS := checks check-floorplan-engine check-spares-engine check-floorplan
 checks-area: area-src
 	$(AREA_MAKE) $(AREA_CHECKS)
 
-# Both levels from RTL to GDS, each signed off in full (the tile's run needs
+# Both levels from RTL to GDS, the engine's DEF and GDS files against release
+# 1.5's checksums, each signed off in full (the tile's run needs
 # its engine's), the project's own checks, and the power split of both
 # against release 1.1's ECO'd engine and release 1.4's tile. The inputs are
 # built first: release 1.1's ECO'd engine, whose pins the engine copies, and
@@ -91,6 +92,7 @@ checks-area: area-src
 signoff-area: area-src
 	$(MAKE) --no-print-directory area-layouts
 	$(AREA_MAKE) gds-engine gds-tile
+	$(MAKE) --no-print-directory check-engine-sums-1.5
 	$(AREA_MAKE) signoff-engine
 	$(AREA_MAKE) signoff-tile
 	$(AREA_MAKE) $(AREA_CHECKS)

@@ -65,14 +65,13 @@ SCAN_CHECKS := checks check-spares-engine-eco check-floorplan-tile check-ram-pow
 checks-scan: scan-src
 	$(SCAN_MAKE) $(SCAN_CHECKS)
 
-# The tile from RTL to GDS, its DEF and GDS against release 1.4's checksums,
+# The tile from RTL to GDS,
 # then signed off in full, the project's own checks and the power split
 # against release 1.1's metal-change tile. The engine's sign-off and release
 # 1.1's tile sign-off come from make signoff.
 signoff-scan: scan-src $(BUILD)/signoff/bru_engine_eco/report.json $(BUILD)/signoff/bru_tile_metal_eco/report.json
 	$(MAKE) --no-print-directory eco-engine $(METAL_TILE_BUILD)/6_final/bru_tile.odb
 	$(SCAN_MAKE) gds-tile
-	$(MAKE) --no-print-directory check-layout-sums-1.4
 	$(SCAN_MAKE) signoff-tile
 	$(SCAN_MAKE) $(SCAN_CHECKS)
 	$(MAKE) --no-print-directory power-split-1.1

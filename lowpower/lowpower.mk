@@ -100,8 +100,8 @@ LP_CHECKS := checks check-floorplan-engine check-spares-engine check-floorplan-t
 checks-lp: lp-src
 	$(LP_MAKE) $(LP_CHECKS)
 
-# Both levels from RTL to GDS, their DEF and GDS files against release 1.3's
-# checksums, each level signed off in full (the tile's run needs its
+# Both levels from RTL to GDS, the engine's DEF and GDS files against release
+# 1.3's checksums, each level signed off in full (the tile's run needs its
 # engine's), the project's own checks, and the power split of both against
 # release 1.1's. The tile's frozen comparison reads the 1.1 metal change's
 # final layout. The checksums are compared ahead of the sign-offs because
@@ -109,7 +109,7 @@ checks-lp: lp-src
 signoff-lp: lp-src
 	$(MAKE) --no-print-directory $(METAL_TILE_BUILD)/6_final/bru_tile.odb
 	$(LP_MAKE) gds-engine gds-tile
-	$(MAKE) --no-print-directory check-layout-sums-1.3
+	$(MAKE) --no-print-directory check-engine-sums-1.3
 	$(LP_MAKE) signoff-engine
 	$(LP_MAKE) signoff-tile
 	$(LP_MAKE) $(LP_CHECKS)

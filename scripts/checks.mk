@@ -126,7 +126,10 @@ check-ram-power-tile:
 
 # Released layouts against their run records' checksums. Sign-off's record
 # check lets every main figure move by 2% (a slack by 2% of the period) and
-# would not see a changed layout.
+# would not see a changed layout. The tile layouts of releases 1.1 to 1.5
+# are rebuilt only at their release commits, since every tile now carries
+# the mended register port, so the build compares only those releases'
+# engine layouts (check-engine-sums-*).
 LAYOUT_SUMS_1_1 := runs/release-1.1-layouts.sha256
 LAYOUT_SUMS_1_2 := runs/release-1.2-layouts.sha256
 LAYOUT_SUMS_1_3 := runs/release-1.3-layouts.sha256
@@ -153,6 +156,29 @@ check-layout-sums-1.4:
 
 check-layout-sums-1.5:
 	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_5)
+
+# Engine lines of a release's list: $(call engine_sums,LIST)
+ENGINE_SUMS := $(CHECKS_BUILD)/engine_sums
+
+define engine_sums
+	@mkdir -p $(ENGINE_SUMS)
+	grep -E '^#|  build/[^ ]*/bru_engine\.(def|gds)$$' $(1) > $(ENGINE_SUMS)/$(notdir $(1))
+	python3 scripts/check_layout_sums.py --list $(ENGINE_SUMS)/$(notdir $(1))
+endef
+
+.PHONY: check-engine-sums-1.1 check-engine-sums-1.2 check-engine-sums-1.3 check-engine-sums-1.5
+
+check-engine-sums-1.1:
+	$(call engine_sums,$(LAYOUT_SUMS_1_1))
+
+check-engine-sums-1.2:
+	$(call engine_sums,$(LAYOUT_SUMS_1_2))
+
+check-engine-sums-1.3:
+	$(call engine_sums,$(LAYOUT_SUMS_1_3))
+
+check-engine-sums-1.5:
+	$(call engine_sums,$(LAYOUT_SUMS_1_5))
 
 # The check with a tile DEF listed as a copy whose version 5.8 reads 5.7:
 # $(call layout_sums_test,TARGET,LIST,DEF)

@@ -62,15 +62,15 @@ checks-1200: grade-src-1200
 	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
 
 # Both levels from RTL to GDS, each signed off in full (the tile's run needs
-# its engine's), the project's own checks on them, and their DEF and GDS
-# files against release 1.2's checksums. The tile's frozen comparison reads
+# its engine's), the project's own checks on them, and the engine's DEF and
+# GDS files against release 1.2's checksums. The tile's frozen comparison reads
 # the 1.1 metal change's final layout.
 signoff-1200: grade-src-1200
 	$(MAKE) --no-print-directory $(METAL_TILE_BUILD)/6_final/bru_tile.odb
 	$(GRADE_1200_MAKE) signoff-engine
 	$(GRADE_1200_MAKE) signoff-tile
 	$(GRADE_1200_MAKE) $(GRADE_1200_CHECKS)
-	$(MAKE) --no-print-directory check-layout-sums-1.2
+	$(MAKE) --no-print-directory check-engine-sums-1.2
 
 # Hand-off folders of both levels, build/handoff/bru_engine_1200 and
 # build/handoff/bru_tile_1200, the tile's with the grade's flat reports
