@@ -317,7 +317,10 @@ clk_reg   clk_reg   5.0 ns, 200 MHz   5.0 ns         register port
 
 The clocks are asynchronous to each other. The register port's
 request/acknowledge crossing uses two-flop synchronizers, with the address
-and data held stable while they cross.
+and data held stable while they cross. The core side keeps its acknowledge
+and read data through its own reset until the port has taken them or
+aborted the request, because the port sees that reset two ``clk_reg``
+cycles late.
 
 ``rst_n`` and ``rst_reg_n`` are asynchronous active-low inputs. Each is
 synchronized into its own domain by two flip-flops and used as a
@@ -687,11 +690,9 @@ The grade's sign-off configurations, constraints
 and flow settings and patches (``grades/1200/``) are kept apart from release
 1.1's, and the make that builds the grade names them on its command line. The
 flow scripts that both grades share read a grade's settings, its added
-threshold voltage and its configuration only when make names them, so
-``make signoff`` must still rebuild release 1.1's five layouts byte for byte.
-A project check in ``make signoff`` compares their DEF and GDS files with the
-SHA-256 sums in the release 1.1 run record (*Release 1.1 run, 2026-12-26*,
-Hand-off).
+threshold voltage and its configuration only when make names them, so a
+grade's build leaves release 1.1's layouts as they are. The section *Release
+1.6* says which layouts are compared with their run records.
 
 The RTL is not changed for the grade unless a path report shows that no
 physical means closes the path. Such a change is a separate patch for the
@@ -706,7 +707,7 @@ layouts leave power on the table. Release 1.3 adds a low-power build of the
 1.1 GHz product: release 1.1's function, built again from RTL to GDS at
 0.909 ns with its power recovered. It drops into the 1.1 GHz tile's place
 with the same outline, pins, pin order, bump feed points and partner routes.
-Releases 1.1 and 1.2 stay as released.
+Releases 1.1 and 1.2 keep their own settings.
 
 The build's sources are those of the grade: the released RTL with the engine
 ECO's patch and then the status register's patch applied. The engine's RTL
@@ -817,7 +818,7 @@ while the engine chains stand idle for most of it. The build
 ``bru_tile_scan`` moves part of the top's ``clk`` flops behind the engine
 chains, which cuts the shift to about half. It drops into the 1.1 GHz tile's
 place with the same outline, pins, pin order and bump feed points. Releases
-1.1 to 1.3 stay as released.
+1.1 to 1.3 keep their own settings.
 
 The build's sources are those of the metal change: the released RTL with the
 engine ECO's patch and then the status register's patch applied, the same
@@ -944,12 +945,7 @@ RAM power, the four-state runs and the power split against
 ``bru_tile_metal_eco``. It needs ``make signoff`` first, whose engine
 sign-off and metal-change tile it reads. The build's configuration, settings
 and make rules (``balanced_scan/``) are kept apart from the released
-builds, and its make names them on its command line. ``make signoff`` still
-compares release 1.1's ten DEF and GDS files with their run record's sums,
-``make signoff-1200`` release 1.2's four, and ``make signoff-lp`` release
-1.3's four (``make check-layout-sums-1.3``, run after the low-power layouts
-are built and before their sign-offs, so that the low-power tile's listed
-miss does not stop it).
+builds, and its make names them on its command line.
 
 Test patterns made for release 1.1's chains do not fit this build. They must
 be generated on the new chain map.
@@ -963,7 +959,7 @@ GDS in a tile one bump pitch narrower: 405 x 225 um against 450 x 225 um,
 450 um and 5.8 mm2 at 405 um. The engine is hardened once as
 ``bru_engine_area`` and the tile ``bru_tile_area`` places four copies of it.
 ``make signoff-area`` builds both levels, signs them off and runs the
-project's own checks on them. Releases 1.1 to 1.4 stay as released.
+project's own checks on them. Releases 1.1 to 1.4 keep their own settings.
 
 The build's function is release 1.4's. Its sources are the released RTL with
 the engine ECO's patch and then the status register's patch applied, its
@@ -1177,11 +1173,26 @@ segments, key input repair and hold trim), with these differences:
 
 The RAM arrangement, the engine's pin copy and M5 straps, the aspect floor
 and the pin placement are chosen by the build's configuration (``area/``),
-and every released build keeps its own. ``make signoff``, ``make
-signoff-1200`` and ``make signoff-lp`` keep their comparisons of release
-1.1's ten, release 1.2's four and release 1.3's four DEF and GDS files with
-their run records' sums, and ``make signoff-scan`` gains one of release
-1.4's two (``make check-layout-sums-1.4``).
+and every released build keeps its own.
 
 A tile of this build does not drop into a 450 um place. The accelerator's
 tile pitch, bump array and partner routes must be laid out for 405 um.
+
+Release 1.6
+-----------
+
+Release 1.6 builds every tile layout again with the register port's
+crossing as set out under *Clocks and resets*, each at its own release's
+settings. No other source changes. Each tile keeps its outline, pins, pin
+order, bump feed points, constraints and targets, and the metal-only change
+is made again on the new ECO'd tile, on the spares nearest the changed
+register.
+
+The engines do not change. Their DEF and GDS files are compared with the
+SHA-256 sums of their release run records: release 1.1's two engines in
+``make signoff`` (``make check-engine-sums-1.1``), release 1.2's in ``make
+signoff-1200``, release 1.3's in ``make signoff-lp`` (before the sign-offs,
+so that the low-power tile's listed miss does not stop it) and release 1.5's
+in ``make signoff-area``. The tile files in those records, and release
+1.4's, which lists only its tile, are rebuilt only at those releases' own
+commits.
