@@ -42,6 +42,7 @@ set route_hold_missed_only 1
 set post_route_repair 1
 set key_input_low_vt 1
 set post_route_hold_margin 5
+set key_input_hold_trim ""
 
 # Power recovery
 # Cells off the critical paths are downsized with 15 ps of setup kept, the

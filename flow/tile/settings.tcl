@@ -190,13 +190,18 @@ set power_test_scope ""
 # percent; none keeps the router's own price of one for one
 set power_test_price ""
 
-# A grade may repair once more on the extracted routes, to this hold margin
-set post_route_repair 0
-set post_route_hold_margin 3
-set key_input_low_vt 0
+# Repair after routing
+# The key inputs' buffers and capture registers take the low threshold and
+# are padded for hold again on the extracted routes, and the padding is then
+# trimmed back to 8 ps of hold at FF. Padded on the global routes alone, as
+# the repairs before this stage leave them, they missed setup at SS by 18 ps
+# at sign-off.
+set post_route_repair 1
+set post_route_hold_margin 5
+set key_input_low_vt 1
 # A build may take back, on the extracted routes, the hold buffers of each
 # key input that its hold slack at FF can spare beyond this many ps
-set key_input_hold_trim ""
+set key_input_hold_trim 8
 
 # Cells that setup repair alone may choose: freed while repair_timing -setup
 # runs and barred again after it, so that synthesis, the tree, design repair

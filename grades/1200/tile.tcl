@@ -29,3 +29,4 @@ set post_route_repair 1
 # grows less from FF to SS than RVT's, and hold is repaired to 1 ps there
 set key_input_low_vt 1
 set post_route_hold_margin 1
+set key_input_hold_trim ""
