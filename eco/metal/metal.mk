@@ -86,15 +86,28 @@ eco-edit-metal: $(METAL_TILE_BUILD)/2_edit/bru_tile.def
 $(METAL_BUILD)/stamps/route: FORCE $(METAL_TILE_BUILD)/2_edit/bru_tile.def eco/metal/wires.py eco/metal/route.tcl $(METAL_SETTINGS)
 	$(call content_stamp,$^,$(THREADS) $(PNR_VERSION))
 
+# A branch whose route leaves markers on the changed nets is tried again from
+# the next nearest old pin of its net, up to four attempts in all.
+METAL_ROUTE := $(METAL_TILE_BUILD)/3_route
+
 $(METAL_TILE_BUILD)/4_splice/bru_tile.def: $(METAL_BUILD)/stamps/route
-	@mkdir -p $(METAL_TILE_BUILD)/3_route $(@D)
-	python3 eco/metal/wires.py hold --def $(METAL_TILE_BUILD)/2_edit/bru_tile.def --plan $(METAL_TILE_BUILD)/1_fix/fix.json \
-	  --tech-lef $(TECH_LEF) --out $(METAL_TILE_BUILD)/3_route/held.def --branches $(METAL_TILE_BUILD)/3_route/branches.json
-	ENGINE_VIEW_DIR=$(ECO_ENGINE_VIEW_DIR) $(call place_and_route,eco/metal/route.tcl,$(METAL_TILE_BUILD)/3_route/route.log)
-	@grep -E "^route\.tcl:" $(METAL_TILE_BUILD)/3_route/route.log
-	python3 eco/metal/wires.py splice --def $(METAL_TILE_BUILD)/2_edit/bru_tile.def --plan $(METAL_TILE_BUILD)/1_fix/fix.json \
-	  --routed $(METAL_TILE_BUILD)/3_route/routed.def --branches $(METAL_TILE_BUILD)/3_route/branches.json \
-	  --drc $(METAL_TILE_BUILD)/3_route/drc.rpt --out $@
+	@mkdir -p $(METAL_ROUTE) $(@D)
+	@rm -f $(METAL_ROUTE)/avoid.json
+	@for attempt in 1 2 3 4; do \
+	  echo "eco-route-metal: attempt $$attempt"; \
+	  python3 eco/metal/wires.py hold --def $(METAL_TILE_BUILD)/2_edit/bru_tile.def --plan $(METAL_TILE_BUILD)/1_fix/fix.json \
+	    --tech-lef $(TECH_LEF) --out $(METAL_ROUTE)/held.def --branches $(METAL_ROUTE)/branches.json \
+	    --avoid $(METAL_ROUTE)/avoid.json || exit 1; \
+	  ENGINE_VIEW_DIR=$(ECO_ENGINE_VIEW_DIR) $(call place_and_route,eco/metal/route.tcl,$(METAL_ROUTE)/route.log); \
+	  grep -E "^route\.tcl:" $(METAL_ROUTE)/route.log; \
+	  python3 eco/metal/wires.py splice --def $(METAL_TILE_BUILD)/2_edit/bru_tile.def --plan $(METAL_TILE_BUILD)/1_fix/fix.json \
+	    --routed $(METAL_ROUTE)/routed.def --branches $(METAL_ROUTE)/branches.json \
+	    --drc $(METAL_ROUTE)/drc.rpt --avoid $(METAL_ROUTE)/avoid.json --out $@; \
+	  status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit 1; fi; \
+	done; \
+	echo "eco-route-metal: FAIL four attempts left markers on the changed nets"; exit 1
 
 eco-route-metal: $(METAL_TILE_BUILD)/4_splice/bru_tile.def
 

@@ -17,6 +17,10 @@ def fail(message):
     sys.exit(f"wires.py: FAIL {message}")
 
 
+# Exit status of a splice whose faults another choice of anchors may avoid
+RETRY = 3
+
+
 def split_def(text):
     """Text before NETS, the net entries, and the text after them."""
     start = text.index("\nNETS ")
@@ -173,9 +177,14 @@ def hold(args):
         if connection["net"] in branched:
             new_pins.setdefault(connection["net"], []).append((connection["cell"], connection["pin"]))
 
+    avoided = set()
+    if args.avoid and pathlib.Path(args.avoid).exists():
+        avoided = {tuple(item) for item in json.loads(pathlib.Path(args.avoid).read_text())}
+
     to_route = []
     held = []
     branches = {}
+    anchors = {}
     for entry in entries:
         name = entry_name(entry).replace("\\", "")
         entry_head, wiring = entry_parts(entry)
@@ -193,10 +202,20 @@ def hold(args):
             old = [pin for pin in pins if pin not in added and pin[0] != "PIN"]
             if not old:
                 fail(f"net {name} has no old pin to branch from")
+            # Branch from a pin that is its cell's only pin on the net. Two
+            # pins of one cell on a net are joined by a strap that can cover
+            # them, and the branch could then reach neither.
+            single = [pin for pin in old if sum(cell == pin[0] for cell, _ in pins) == 1]
+            # Leave out the anchors of branches that an earlier attempt could
+            # not route cleanly
+            choices = [pin for pin in (single or old) if (name, *pin) not in avoided]
+            if not choices:
+                fail(f"net {name} has no old pin left to branch from")
             spare_x, spare_y = places[added[0][0]]
-            anchor = min(old, key=lambda pin: (math.hypot(places[pin[0]][0] - spare_x, places[pin[0]][1] - spare_y), pin))
+            anchor = min(choices, key=lambda pin: (math.hypot(places[pin[0]][0] - spare_x, places[pin[0]][1] - spare_y), pin))
             branch = f"metal_fix_branch_{len(branches)}"
             branches[branch] = name
+            anchors[branch] = [name, *anchor]
             escaped = [(cell.replace("[", "\\[").replace("]", "\\]"), pin) for cell, pin in added + [anchor]]
             to_route.append(f"    - {branch} " + " ".join(f"( {cell} {pin} )" for cell, pin in escaped) + " + USE SIGNAL ;\n")
             log(f"branch {branch} of {name}: {', '.join('/'.join(pin) for pin in added)} to {'/'.join(anchor)}")
@@ -229,6 +248,8 @@ def hold(args):
     out = head + f"NETS {len(to_route)} ;\n" + "".join(to_route) + tail
     pathlib.Path(args.out).write_text(out)
     pathlib.Path(args.branches).write_text(json.dumps(branches, indent=2) + "\n")
+    if args.avoid:
+        pathlib.Path(args.avoid).with_name("anchors.json").write_text(json.dumps(anchors, indent=2) + "\n")
     log(f"{len(held)} nets held as special wires, {len(to_route)} nets to route, {len(branches)} branches; wrote {args.out}")
 
 
@@ -251,6 +272,7 @@ def splice(args):
     markers = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?)\n", pathlib.Path(args.drc).read_text())
     judged = 0
     faults = []
+    faulty_branches = set()
     for kind, sources, box in markers:
         nets = {source[4:].replace("\\", "") for source in sources.split() if source.startswith("net:")}
         if not nets & wanted:
@@ -261,9 +283,20 @@ def splice(args):
             log(f"marker {kind} between a branch and the net that it joins, {box}")
             continue
         faults.append(f"{kind} {sorted(nets)} {box}")
+        faulty_branches.update(nets & set(branches))
     for fault in faults:
         log(f"marker on a changed net: {fault}")
     if faults:
+        # Give the next attempt other anchors for the branches at fault
+        if args.avoid:
+            anchors = json.loads(pathlib.Path(args.avoid).with_name("anchors.json").read_text())
+            avoided = json.loads(pathlib.Path(args.avoid).read_text()) if pathlib.Path(args.avoid).exists() else []
+            added = [anchors[branch] for branch in sorted(faulty_branches) if anchors[branch] not in avoided]
+            if added:
+                pathlib.Path(args.avoid).write_text(json.dumps(avoided + added, indent=2) + "\n")
+                log(f"FAIL {len(faults)} router markers on the changed nets; anchors to avoid next: "
+                    + ", ".join("/".join(anchor[1:]) for anchor in added))
+                sys.exit(RETRY)
         fail(f"{len(faults)} router markers on the changed nets")
     log(f"{len(markers)} router markers, {judged} of them on changed nets, all between a branch and its net")
     extra = {branches[branch]: routes[branch] for branch in branches}
@@ -298,6 +331,7 @@ def main():
     hold_parser.add_argument("--tech-lef", required=True)
     hold_parser.add_argument("--out", required=True)
     hold_parser.add_argument("--branches", required=True, help="JSON of each branch net and the net that it joins")
+    hold_parser.add_argument("--avoid", help="JSON of anchors (net, cell, pin) that a branch may not start from")
     splice_parser = commands.add_parser("splice", help="put the router's new wires into the edited DEF")
     splice_parser.add_argument("--def", dest="def_file", required=True)
     splice_parser.add_argument("--plan", required=True)
@@ -305,6 +339,7 @@ def main():
     splice_parser.add_argument("--branches", required=True)
     splice_parser.add_argument("--drc", required=True, help="the router's marker report")
     splice_parser.add_argument("--out", required=True)
+    splice_parser.add_argument("--avoid", help="JSON of anchors to avoid, to which a failed splice adds its branches'")
     args = parser.parse_args()
     hold(args) if args.command == "hold" else splice(args)
 
