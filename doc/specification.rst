@@ -1188,6 +1188,20 @@ order, bump feed points, constraints and targets, and the metal-only change
 is made again on the new ECO'd tile, on the spares nearest the changed
 register.
 
+The 1.1 GHz tile's key inputs are repaired as in the balanced-scan and area
+builds. After routing, their buffers and capture registers take the low
+threshold, they are padded for hold again on the extracted routes, and the
+padding is trimmed back to 8 ps of hold at FF. Rebuilt with release 1.1's
+repair alone, which pads them on the global routes, the tile missed setup
+on its key inputs at sign-off. The 1.2 GHz and low-power tiles keep their
+own repairs without the trim.
+
+The metal-only change branches each net that gains a pin from the nearest
+old pin that is its cell's only pin on that net, because a strap joining two
+pins of one cell can cover both. A branch whose route leaves router markers
+on the changed nets is routed again from the next nearest such pin, up to
+four attempts in all.
+
 The engines do not change. Their DEF and GDS files are compared with the
 SHA-256 sums of their release run records: release 1.1's two engines in
 ``make signoff`` (``make check-engine-sums-1.1``), release 1.2's in ``make
