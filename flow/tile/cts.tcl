@@ -391,10 +391,12 @@ dict for {name pins} $rams {
     $tap setLocation {*}[$driver getLocation]
     estimate_parasitics -placement
     set arrival [clock_arrival "$name/[lindex $pins 0]" ff]
-    if {$arrival <= $target || [feed_net $driver] eq "" || [feed_net $driver] eq $clock_net} {
+    # Stop below the root and below a held delay buffer of the register tree
+    set next [feed_net $driver]
+    if {$arrival <= $target || $next eq "" || $next eq $clock_net || [$next isDoNotTouch]} {
       break
     }
-    set feed [feed_net $driver]
+    set feed $next
   }
   puts [format "cts.tcl: %s %s from %s, %.1f ps at the fast corner against a register mean of %.1f ps" \
     $name [join $pins /] [$feed getName] $arrival $register_mean(ff)]
