@@ -73,3 +73,6 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-27,bru_tile_area,trial key trim 16 signoff timing,runs/2026-12-27-area-build.rst,39.9,0.0,9.3,35,,
 2026-12-27,bru_engine_area,release signoff,runs/2026-12-27-release-1.5.rst,39.6,0.0,12.3,0,0,3278.2
 2026-12-27,bru_tile_area,release signoff,runs/2026-12-27-release-1.5.rst,39.9,0.0,2.5,35,0,4471.2
+2026-12-28,bru_tile,rebuild signoff,runs/2026-12-28-register-port.rst,-18.4,-312.7,3.1,,,4487.7
+2026-12-28,bru_tile,trial key trim 8 signoff timing,runs/2026-12-28-register-port.rst,14.2,0.0,3.1,,,
+2026-12-28,bru_tile,trial key repair LVT and trim 8 signoff timing,runs/2026-12-28-register-port.rst,36.4,0.0,10.6,,,
