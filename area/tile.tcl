@@ -8,6 +8,7 @@ set aspect_floor_pitches 1
 # Pins
 # The pins are placed afresh on the narrower outline, in the order that they
 # take along each edge of release 1.4's tile
+set pins_from ""
 set pin_order_from $::env(TILE_PIN_ORDER_FROM)
 
 # Scan

@@ -58,9 +58,11 @@ set tap_distance 25
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 set pin_corner_margin 2.0
-# A grade may copy every signal pin from the layout whose place it takes, or
-# place them afresh in the order that they take along each edge of another
-set pins_from ""
+# The 1.1 GHz tile keeps the pins of its first release, because the pin
+# placer moves them with any change of the netlist. A grade copies every
+# signal pin from the layout whose place it takes, or places them afresh in
+# the order that they take along each edge of another.
+set pins_from [file join [file dirname [info script]] pins_release_1.1.def]
 set pin_order_from ""
 
 # Power grid
