@@ -463,3 +463,17 @@ pins about 1 to 2 um higher than in release 1.4, and the key, register,
 clock and scan pins 22 to 28 um further west. The clock and reset entries,
 the partner budgets (590 ps key stream, 410 ps ciphertext and result), the
 M9 straps' pitch and the bump feed points per bump drop in unchanged.
+
+Release 1.6
+-----------
+
+Release 1.6 builds every tile layout again with the register port's
+crossing mended (the specification's section "Release 1.6"). Each tile
+keeps its ports, pins, pin order, outline, bump feed points and partner
+budgets. The 1.1 GHz tile copies its pins from those of its first release
+(``flow/tile/pins_release_1.1.def``), and every build that takes its place
+copies them or their order from it as before. The engines are the same
+layouts as before. The tiles' netlists,
+parasitics, timing views and GDS are new, so take every tile file from the
+hand-off folders of this release. Test patterns must be generated again on
+the new netlists, for the balanced scan chains as for the others.

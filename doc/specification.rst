@@ -1188,6 +1188,11 @@ order, bump feed points, constraints and targets, and the metal-only change
 is made again on the new ECO'd tile, on the spares nearest the changed
 register.
 
+The 1.1 GHz tile copies its signal pins from a pin file written from its
+first release's floorplan (``flow/tile/pins_release_1.1.def``, by
+``scripts/pin_file.py``). The pin placer places them from the netlist, and
+with the register port's changed netlist it moved 195 of the 326.
+
 The 1.1 GHz tile's key inputs are repaired as in the balanced-scan and area
 builds. After routing, their buffers and capture registers take the low
 threshold, they are padded for hold again on the extracted routes, and the
