@@ -91,6 +91,21 @@ again from the next nearest pin. The second attempt, with that branch from
 ``u_regs.locked_bit``'s ``QN``, spliced all nine nets with no marker on a
 changed net beyond the four shorts between each branch and its net.
 
+Pins
+----
+
+A comparison of the rebuilt 1.1 GHz tile's floorplan with that of commit
+``b100913`` (``make floorplan-tile`` there, in a scratch checkout) found 195
+of its 326 signal pins in other places or on other layers, for example
+``key_data[0]`` at 181.904 um on M7 instead of 183.084 um on M5. The
+product's pins came from the pin placer, which places them from the netlist,
+so the register port's small netlist change moved them, and every build that
+copies them would have moved with it. The tile now copies its pins from a
+pin file written from that floorplan (``flow/tile/pins_release_1.1.def``, by
+``scripts/pin_file.py``), and its floorplan's pins then equal the released
+ones byte for byte. With those pins the flow's own view of the routed tile
+read +16.3 ps of setup at SS and +8.4 ps of hold at FF.
+
 Release run
 -----------
 
@@ -99,6 +114,12 @@ stopped after the engine's sign-off, because the tile's tree stage names
 the engine's timing figures, which only the views' rule writes. A second
 start on an empty build folder, without ``-j``, was stopped during the
 tile's sign-off once a sign-off of the same tile layout in the working
-checkout had failed on setup as above. The third start, on ``230fd97`` with
-the key-input repair and the metal change's retry, is recorded in *Release
-1.6 run, 2026-12-28*.
+checkout had failed on setup as above. A third start, on ``230fd97`` with the key-input repair and the metal
+change's retry, passed every sign-off of ``make signoff`` (the 1.1 GHz tile
+at +36.4 ps of setup and +10.6 ps of hold). Meanwhile a trial build of the
+low-power tile stopped at its tree stage, where a RAM's clock tap climbed
+onto the held root delay buffer's net (ODB-0373; mended in ``bc4186c``),
+and then signed off as before, with its listed mutant miss (setup +15.9 ps,
+hold +8.5 ps, 97.52 mW). The third start was stopped when the pin
+comparison above showed the moved pins. The fourth start, on ``5b8326c``, is
+recorded in *Release 1.6 run, 2026-12-28*.

@@ -76,3 +76,6 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-28,bru_tile,rebuild signoff,runs/2026-12-28-register-port.rst,-18.4,-312.7,3.1,,,4487.7
 2026-12-28,bru_tile,trial key trim 8 signoff timing,runs/2026-12-28-register-port.rst,14.2,0.0,3.1,,,
 2026-12-28,bru_tile,trial key repair LVT and trim 8 signoff timing,runs/2026-12-28-register-port.rst,36.4,0.0,10.6,,,
+2026-12-28,bru_tile,release signoff with moved pins (stopped),runs/2026-12-28-register-port.rst,36.4,0.0,10.6,,0,4504.4
+2026-12-28,bru_tile_lp,trial signoff,runs/2026-12-28-register-port.rst,15.9,0.0,8.5,,0,4476.8
+2026-12-28,bru_tile,route with released pins,runs/2026-12-28-register-port.rst,16.3,0.0,8.4,,,4440.3
