@@ -204,6 +204,9 @@ set key_input_low_vt 1
 # A build may take back, on the extracted routes, the hold buffers of each
 # key input that its hold slack at FF can spare beyond this many ps
 set key_input_hold_trim 8
+# Buffer that the last stage puts after an input port that a repair joined
+# to logic
+set port_buffer_cell BUFx4f_ASAP7_75t_R
 
 # Cells that setup repair alone may choose: freed while repair_timing -setup
 # runs and barred again after it, so that synthesis, the tree, design repair

@@ -17,7 +17,7 @@ TILE_FLOW := $(TILE_SETTINGS) $(addprefix flow/tile/,floorplan.tcl pins.tcl pins
 	flow/engine/scan_swap.tcl flow/spare_cells.tcl
 TILE_CTS_FLOW := $(TILE_SETTINGS) flow/tile/cts.tcl
 TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl flow/tile/route_repair.tcl flow/tile/key_trim.tcl flow/tile/recover.tcl \
-	flow/power_recovery.tcl
+	flow/power_recovery.tcl flow/tile/port_buffers.tcl
 TILE_FINISH_FLOW := $(TILE_SETTINGS) flow/tile/finish.tcl
 
 # The engine's abstract and timing views; another folder with the same files
@@ -92,6 +92,9 @@ $(TILE_BUILD)/5_route/bru_tile.odb: $(TILE_BUILD)/stamps/route
 	$(call place_and_route,flow/tile/recover.tcl,$(@D)/recover.log)
 	$(call flow_log_check,$(@D)/recover.log)
 	@grep -E "^recover\.tcl:" $(@D)/recover.log
+	$(call place_and_route,flow/tile/port_buffers.tcl,$(@D)/port_buffers.log)
+	$(call flow_log_check,$(@D)/port_buffers.log)
+	@grep -E "^port_buffers\.tcl:" $(@D)/port_buffers.log
 	@cat $(@D)/global.figures $(@D)/route.figures
 
 route-tile: $(TILE_BUILD)/5_route/bru_tile.odb
