@@ -1201,6 +1201,10 @@ repair alone, which pads them on the global routes, the tile missed setup
 on its key inputs at sign-off. The 1.2 GHz and low-power tiles keep their
 own repairs without the trim.
 
+The last step of every tile's routing puts a buffer after any input port
+that a repair joined straight to logic, and routes the changed nets again.
+Only the 1.2 GHz tile needed one (``res_ready``).
+
 The metal-only change branches each net that gains a pin from the nearest
 old pin that is its cell's only pin on that net, because a strap joining two
 pins of one cell can cover both. A branch whose route leaves router markers
