@@ -42,9 +42,10 @@ It did not end as one pass. What happened, in order:
 * 09:19: a record run of the balanced-scan tile started (``--record``, its
   own output folder), to renew its rows in ``runs/signoff.csv``.
 
-At 09:34 UTC, when this record was written for the session's landing, the
-metal change's sign-off was still running and the low-power build's own
-checks, the power splits, the metal change's DRC draw and windows check, the
+The metal change's sign-off passed at 09:49 UTC, and with it ``make
+signoff``'s sign-offs. When this record was written for the session's
+landing, ``make signoff``'s own checks were running, and the low-power
+build's own checks, the power splits, the metal change's DRC draw and windows check, the
 port registers and the hand-offs had not been run.
 
 Verdicts
@@ -56,7 +57,7 @@ Verdicts
     SIGNOFF PASS bru_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
     SIGNOFF PASS bru_engine_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS bru_tile_eco: 31 passed; not applicable: antenna, rebuilt, faults
-    (no verdict: bru_tile_metal_eco's sign-off had not ended)
+    SIGNOFF PASS bru_tile_metal_eco: 31 passed; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS bru_engine_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF FAIL bru_tile_1200 (not signed off): 30 passed; failed: record; not applicable: antenna, rebuilt, faults
     SIGNOFF PASS bru_engine_lp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -75,7 +76,7 @@ configuration            verdict         setup, SS   hold, FF   drop, VDD, VSS  
 ``bru_tile``             PASS            +23.0 ps    +2.5 ps    1.50%, 1.24%     102.62 mW
 ``bru_engine_eco``       PASS            +30.7 ps    +9.2 ps    0.67%, 0.51%     19.05 mW
 ``bru_tile_eco``         PASS            +23.0 ps    +2.5 ps    1.52%, 1.25%     103.31 mW
-``bru_tile_metal_eco``   not ended
+``bru_tile_metal_eco``   PASS            +23.0 ps    +2.5 ps    1.52%, 1.25%     103.31 mW
 ``bru_engine_1200``      PASS            +19.0 ps    +13.8 ps   0.36%, 0.36%     21.02 mW
 ``bru_tile_1200``        FAIL, record    +10.8 ps    +5.5 ps    1.67%, 1.38%     113.86 mW
 ``bru_engine_lp``        PASS            +16.2 ps    +9.8 ps    0.67%, 0.36%     17.85 mW
