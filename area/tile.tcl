@@ -31,3 +31,7 @@ set post_route_repair 1
 set key_input_low_vt 1
 set post_route_hold_margin 5
 set key_input_hold_trim 8
+# The sessions after routing read the parasitics before the constraints, so
+# that the key inputs are padded against the register that sign-off counts
+# their budgets from
+set parasitics_before_constraints 1

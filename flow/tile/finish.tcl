@@ -9,8 +9,10 @@ set_thread_count $::env(THREADS)
 read_libraries
 read_db $build_dir/5_route/$top.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
+if {!$parasitics_before_constraints} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 
 # Write the database, the DEF and the netlist without taps and fillers
 write_db $out/$top.odb
@@ -22,6 +24,10 @@ write_verilog -remove_cells $physical_only $out/$top.v
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out/$top.spef
 read_spef $out/$top.spef
+if {$parasitics_before_constraints} {
+  read_constraints
+  set_propagated_clock [all_clocks]
+}
 write_sdc $out/$top.sdc
 
 # Report the final timing and clock trees

@@ -11,9 +11,7 @@ set_thread_count $::env(THREADS)
 read_libraries
 read_db $out/$top.odb
 set ::clock_tree_built 1
-read_constraints
-set_propagated_clock [all_clocks]
-read_spef $out/$top.spef
+read_routed_timing $out/$top.spef
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 set block [ord::get_db_block]

@@ -204,6 +204,15 @@ set key_input_low_vt 1
 # A build may take back, on the extracted routes, the hold buffers of each
 # key input that its hold slack at FF can spare beyond this many ps
 set key_input_hold_trim 8
+# The sessions after routing read the extracted parasitics before the
+# constraints where a build asks for it, so that the port budgets count from
+# the register nearest the mean clock arrival of the extracted tree, as
+# sign-off takes it. Read first, the constraints take that register from the
+# clock arrivals without parasitics: on the area build's routed tile the key
+# inputs then read +7.7 ps of hold at FF, against -10.0 ps with the
+# parasitics read first and -11.1 ps at sign-off. The other builds read the
+# constraints first, as they were signed off.
+set parasitics_before_constraints 0
 # Buffer that the last stage puts after an input port that a repair joined
 # to logic
 set port_buffer_cell BUFx4f_ASAP7_75t_R
@@ -252,6 +261,21 @@ proc read_lefs {} {
     read_lef $platform_dir/lef/$ram.lef
   }
   read_lef $engine_views/$engine.lef
+}
+
+# Read a routed stage's parasitics and the constraints, in the order that
+# the build's setting names
+proc read_routed_timing {spef} {
+  global parasitics_before_constraints
+  if {$parasitics_before_constraints} {
+    read_spef $spef
+    read_constraints
+    set_propagated_clock [all_clocks]
+  } else {
+    read_constraints
+    set_propagated_clock [all_clocks]
+    read_spef $spef
+  }
 }
 
 # Set the wire values and the constraints that every stage times against
