@@ -158,16 +158,16 @@ bru_tile_metal_eco,wire_length_um,388803
 bru_tile_scan,bench_step_cycles,7169
 bru_tile_scan,bench_steps_from_ns,36657
 bru_tile_scan,bench_steps_to_ns,81350
-bru_tile_scan,cell_area_um2,4423.16
+bru_tile_scan,cell_area_um2,4572.57
 bru_tile_scan,core_area_um2,101084
 bru_tile_scan,die_area_um2,101250
 bru_tile_scan,excepted_endpoints,388
 bru_tile_scan,exceptions,16
-bru_tile_scan,hold_slack_ns,0.009101
+bru_tile_scan,hold_slack_ns,0.006552
 bru_tile_scan,max_delays_ns,0.909
 bru_tile_scan,period_ns,0.909
-bru_tile_scan,power_mw,103.084
-bru_tile_scan,setup_slack_ns,0.049039
-bru_tile_scan,synth_cells,22322
+bru_tile_scan,power_mw,103.215
+bru_tile_scan,setup_slack_ns,0.04353
+bru_tile_scan,synth_cells,22275
 bru_tile_scan,timed_endpoints,28976
-bru_tile_scan,wire_length_um,391591
+bru_tile_scan,wire_length_um,410823
