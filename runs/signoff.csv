@@ -94,19 +94,19 @@ bru_tile_1200,wire_length_um,407899
 bru_tile_area,bench_step_cycles,7169
 bru_tile_area,bench_steps_from_ns,36657
 bru_tile_area,bench_steps_to_ns,81350
-bru_tile_area,cell_area_um2,4471.2
+bru_tile_area,cell_area_um2,4452.95
 bru_tile_area,core_area_um2,90979.2
 bru_tile_area,die_area_um2,91125
 bru_tile_area,excepted_endpoints,388
 bru_tile_area,exceptions,16
-bru_tile_area,hold_slack_ns,0.002547
+bru_tile_area,hold_slack_ns,0.008284
 bru_tile_area,max_delays_ns,0.909
 bru_tile_area,period_ns,0.909
 bru_tile_area,power_mw,104.971
-bru_tile_area,setup_slack_ns,0.039857
-bru_tile_area,synth_cells,22202
+bru_tile_area,setup_slack_ns,0.035943
+bru_tile_area,synth_cells,22229
 bru_tile_area,timed_endpoints,28976
-bru_tile_area,wire_length_um,387359
+bru_tile_area,wire_length_um,385508
 bru_tile_eco,bench_step_cycles,7169
 bru_tile_eco,bench_steps_from_ns,36657
 bru_tile_eco,bench_steps_to_ns,81350
