@@ -86,3 +86,6 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-28,bru_tile_scan,release signoff (record failed),runs/2026-12-28-release-1.6.rst,43.5,0.0,6.6,,0,4572.6
 2026-12-28,bru_tile_area,release signoff (hold failed),runs/2026-12-28-release-1.6.rst,35.9,0.0,-11.1,,0,
 2026-12-28,bru_tile_metal_eco,release signoff,runs/2026-12-28-release-1.6.rst,23.0,0.0,2.5,,0,4512.0
+2026-12-28,bru_tile_scan,record signoff,runs/2026-12-28-area-key-inputs.rst,43.5,0.0,6.6,,0,4572.6
+2026-12-28,bru_tile_1200,record signoff,runs/2026-12-28-area-key-inputs.rst,10.8,0.0,5.5,,0,4707.2
+2026-12-28,bru_tile_area,record signoff,runs/2026-12-28-area-key-inputs.rst,35.9,0.0,8.3,,0,4453.0
