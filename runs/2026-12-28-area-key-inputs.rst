@@ -69,12 +69,20 @@ flat timing check, which failed: worst setup at SS -7.8 ps, on the key input
 its four engines with extracted parasitics; worst hold at FF +5.5 ps. Sign-off
 times the engines by their views and read +10.8 ps. This is open.
 
+The area build's own checks (``make checks-area``) on the rebuilt tile and
+its record run passed: floorplan, spares, RAM power, scan links at both
+levels and flat, port registers, the chain map, and flat timing in both modes
+(mode func: worst setup at SS +15.3 ps on ``key_data[43]``, worst hold at FF
++9.4 ps; key inputs' worst hold at FF +50.5 ps). The flat check's key input
+hold reads 42 ps above sign-off's here. With both corners loaded and the
+engines' registers among the tile's, its port budgets may count from another
+register than sign-off's; that was not checked, and it may also explain the
+1.2 GHz tile's flat key input setup miss.
+
 Not run
 -------
 
 * A release run in one pass at one commit.
-* The area build's own checks (``make checks-area``) on the rebuilt tile
-  were started and had not ended when this record was written.
 * The low-power checks, power splits, metal DRC draw and windows check, port
   registers, hand-offs and the pictures of the 1.2 GHz, low-power,
   balanced-scan and area tiles.
