@@ -21,11 +21,7 @@ The tile bench's run ``test=regs`` sweeps each reset alone, at its minimum
 length, over every ``clk`` cycle of a register request at the mission
 ``clk_reg``: ``rst_n`` over a read of ``q_high``, a write of ``q_high`` and
 a write of ``enable``, and ``rst_reg_n`` over a read and a write. A read that
-comes back without ``aborted`` must hold the register's value. On the
-register port as it stood before release 1.6, which cleared the core side's
-acknowledge and read data in a core reset, the run fails at sweeps 17 to 24
-(``rst_n sweep 17: the read of q_high returned 00000000 without aborted,
-expected 00008011``), in a scratch copy that is not kept.
+comes back without ``aborted`` must hold the register's value.
 
 The power rule of the specification (*Quillback-BRU specification*,
 section *Power rule*) is checked by ``make check-power-engine``, which runs
