@@ -679,8 +679,9 @@ The grade's layouts follow release 1.1's floorplans, with these
 differences. The engine's M5 straps stand at half the pitch (2.7 um), which
 halves its static drop, and its hold repair aims 16 ps past the
 uncertainty. The tile copies every signal pin from release 1.1's tile after
-the metal change, and moves each clock gate to the middle of its registers
-before the tree is built. After routing, the tile's key inputs are padded
+the metal change, moves the key credit's register beside its pin after the
+timing driven placement, and moves each clock gate to the middle of its
+registers before the tree is built. After routing, the tile's key inputs are padded
 for hold once more on the extracted routes, with LVT buffers and capture
 registers, whose delay grows less from FF to SS, because the key input's
 216 ps leave no room for a whole RVT buffer too many or too few.

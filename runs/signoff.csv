@@ -78,19 +78,19 @@ bru_tile,wire_length_um,388718
 bru_tile_1200,bench_step_cycles,7169
 bru_tile_1200,bench_steps_from_ns,35707
 bru_tile_1200,bench_steps_to_ns,76660
-bru_tile_1200,cell_area_um2,4707.24
+bru_tile_1200,cell_area_um2,4741.82
 bru_tile_1200,core_area_um2,101084
 bru_tile_1200,die_area_um2,101250
 bru_tile_1200,excepted_endpoints,388
 bru_tile_1200,exceptions,16
-bru_tile_1200,hold_slack_ns,0.005483
+bru_tile_1200,hold_slack_ns,0.0054
 bru_tile_1200,max_delays_ns,0.833
 bru_tile_1200,period_ns,0.833
-bru_tile_1200,power_mw,113.862
-bru_tile_1200,setup_slack_ns,0.010782
+bru_tile_1200,power_mw,113.973
+bru_tile_1200,setup_slack_ns,0.017163
 bru_tile_1200,synth_cells,23106
 bru_tile_1200,timed_endpoints,28976
-bru_tile_1200,wire_length_um,407899
+bru_tile_1200,wire_length_um,406995
 bru_tile_area,bench_step_cycles,7169
 bru_tile_area,bench_steps_from_ns,36657
 bru_tile_area,bench_steps_to_ns,81350

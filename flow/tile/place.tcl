@@ -26,6 +26,13 @@ buffer_ports
 global_placement -timing_driven -skip_initial_place -density $placement_density \
   -random_seed $placement_seed
 
+# Move the register of each output port that the build names beside its pin:
+# the register found back from the port through its buffers and inverters, set
+# at the core's nearest point to the pin, where legalization finds it a site
+if {[llength $registers_beside_pins]} {
+  source [file dirname [info script]]/registers_beside_pins.tcl
+}
+
 # Repair slew, load and fanout, which also builds the scan enable tree
 estimate_parasitics -placement
 repair_design

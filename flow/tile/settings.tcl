@@ -112,6 +112,9 @@ set scan_map {
 # Placement
 set placement_density 0.55
 set placement_seed 1
+# Output ports whose register a build moves beside the pin after the timing
+# driven placement, before the cells are legalized; none for the 1.1 GHz product
+set registers_beside_pins {}
 
 # Spare cells
 # As in the engine, within about 25 um of every cell. Groups in the register

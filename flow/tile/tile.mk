@@ -14,7 +14,7 @@ TILE_PINS_FROM ?=
 TILE_PIN_ORDER_FROM ?=
 
 TILE_FLOW := $(TILE_SETTINGS) $(addprefix flow/tile/,floorplan.tcl pins.tcl pins_release_1.1.def pdn.tcl place.tcl scan_stitch.tcl) \
-	flow/engine/scan_swap.tcl flow/spare_cells.tcl
+	flow/tile/registers_beside_pins.tcl flow/engine/scan_swap.tcl flow/spare_cells.tcl
 TILE_CTS_FLOW := $(TILE_SETTINGS) flow/tile/cts.tcl
 TILE_ROUTE_FLOW := $(TILE_SETTINGS) flow/tile/route.tcl flow/tile/route_repair.tcl flow/tile/key_trim.tcl flow/tile/recover.tcl \
 	flow/power_recovery.tcl flow/tile/port_buffers.tcl

@@ -15,6 +15,12 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # the far end were clocked 55 ps after those of the lane before at FF.
 set clock_gates_to_sinks 1
 
+# The key credit's register is placed beside its pin, as the key inputs'
+# registers are. The placer left it 127 um of wire away, behind four buffers
+# and inverters, where the flat timing read -21.0 ps of setup on key_credit
+# once the register tree stood level with the engines' registers.
+set registers_beside_pins {key_credit}
+
 # Pins
 # Every signal pin is copied from release 1.1's tile after the metal change,
 # whose place in the accelerator the grade takes
