@@ -89,3 +89,9 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-28,bru_tile_scan,record signoff,runs/2026-12-28-area-key-inputs.rst,43.5,0.0,6.6,,0,4572.6
 2026-12-28,bru_tile_1200,record signoff,runs/2026-12-28-area-key-inputs.rst,10.8,0.0,5.5,,0,4707.2
 2026-12-28,bru_tile_area,record signoff,runs/2026-12-28-area-key-inputs.rst,35.9,0.0,8.3,,0,4453.0
+2026-12-28,bru_tile_1200,route (trial A tree delay),runs/2026-12-28-grade-1200-flat.rst,17.6,0.0,2.0,,0,
+2026-12-28,bru_tile_1200,trial signoff (trial A),runs/2026-12-28-grade-1200-flat.rst,11.8,0.0,3.5,,0,4632.0
+2026-12-28,bru_tile_1200,route (trial B),runs/2026-12-28-grade-1200-flat.rst,-8.6,,5.6,,0,
+2026-12-28,bru_tile_1200,route (trial C),runs/2026-12-28-grade-1200-flat.rst,15.6,0.0,5.2,,0,
+2026-12-28,bru_tile_1200,record signoff (trial C),runs/2026-12-28-grade-1200-flat.rst,17.2,0.0,5.4,,0,4741.8
+2026-12-28,bru_tile_1200,route (trial D),runs/2026-12-28-grade-1200-flat.rst,-0.1,,3.6,,0,
