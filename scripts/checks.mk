@@ -129,17 +129,19 @@ check-ram-power-tile:
 # would not see a changed layout. The tile layouts of releases 1.1 to 1.5
 # are rebuilt only at their release commits, since every tile now carries
 # the mended register port, so the build compares only those releases'
-# engine layouts (check-engine-sums-*).
+# engine layouts (check-engine-sums-*). check-layout-sums-1.6 compares
+# every tile layout of release 1.6 with its release run's record.
 LAYOUT_SUMS_1_1 := runs/release-1.1-layouts.sha256
 LAYOUT_SUMS_1_2 := runs/release-1.2-layouts.sha256
 LAYOUT_SUMS_1_3 := runs/release-1.3-layouts.sha256
 LAYOUT_SUMS_1_4 := runs/release-1.4-layouts.sha256
 LAYOUT_SUMS_1_5 := runs/release-1.5-layouts.sha256
+LAYOUT_SUMS_1_6 := runs/release-1.6-layouts.sha256
 LAYOUT_SUMS_BAD := $(CHECKS_BUILD)/layout_sums_bad
 
 .PHONY: check-layout-sums-1.1 test-layout-sums-1.1 check-layout-sums-1.2 test-layout-sums-1.2
 .PHONY: check-layout-sums-1.3 test-layout-sums-1.3 check-layout-sums-1.4 test-layout-sums-1.4
-.PHONY: check-layout-sums-1.5 test-layout-sums-1.5
+.PHONY: check-layout-sums-1.5 test-layout-sums-1.5 check-layout-sums-1.6 test-layout-sums-1.6
 .PHONY: check-grade-bench test-grade-bench
 
 check-layout-sums-1.1:
@@ -156,6 +158,9 @@ check-layout-sums-1.4:
 
 check-layout-sums-1.5:
 	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_5)
+
+check-layout-sums-1.6:
+	python3 scripts/check_layout_sums.py --list $(LAYOUT_SUMS_1_6)
 
 # Engine lines of a release's list: $(call engine_sums,LIST)
 ENGINE_SUMS := $(CHECKS_BUILD)/engine_sums
@@ -213,6 +218,9 @@ test-layout-sums-1.4: | $(BUILD)
 
 test-layout-sums-1.5: | $(BUILD)
 	$(call layout_sums_test,test-layout-sums-1.5,$(LAYOUT_SUMS_1_5),build/bru_tile_area/6_final/bru_tile.def)
+
+test-layout-sums-1.6: | $(BUILD)
+	$(call layout_sums_test,test-layout-sums-1.6,$(LAYOUT_SUMS_1_6),build/bru_tile_1200/6_final/bru_tile.def)
 
 # Bench entries of the 1.2 GHz grade's, the low-power build's, the scan
 # build's and the area build's design files against the locked design files
