@@ -95,3 +95,15 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-28,bru_tile_1200,route (trial C),runs/2026-12-28-grade-1200-flat.rst,15.6,0.0,5.2,,0,
 2026-12-28,bru_tile_1200,record signoff (trial C),runs/2026-12-28-grade-1200-flat.rst,17.2,0.0,5.4,,0,4741.8
 2026-12-28,bru_tile_1200,route (trial D),runs/2026-12-28-grade-1200-flat.rst,-0.1,,3.6,,0,
+2026-12-28,bru_engine,release signoff,runs/2026-12-28-release-1.6-second.rst,24.7,0.0,9.2,,0,3201.3
+2026-12-28,bru_tile,release signoff,runs/2026-12-28-release-1.6-second.rst,23.0,0.0,2.5,,0,4512.0
+2026-12-28,bru_engine_eco,release signoff,runs/2026-12-28-release-1.6-second.rst,30.7,0.0,9.2,,0,3230.0
+2026-12-28,bru_tile_eco,release signoff,runs/2026-12-28-release-1.6-second.rst,23.0,0.0,2.5,,0,4512.0
+2026-12-28,bru_tile_metal_eco,release signoff,runs/2026-12-28-release-1.6-second.rst,23.0,0.0,2.5,,0,4512.0
+2026-12-28,bru_engine_1200,release signoff,runs/2026-12-28-release-1.6-second.rst,19.0,0.0,13.8,,0,3274.0
+2026-12-28,bru_tile_1200,release signoff,runs/2026-12-28-release-1.6-second.rst,17.2,0.0,5.4,,0,4741.8
+2026-12-28,bru_engine_lp,release signoff,runs/2026-12-28-release-1.6-second.rst,16.2,0.0,9.8,,0,3019.6
+2026-12-28,bru_tile_lp,release signoff (mutants failed),runs/2026-12-28-release-1.6-second.rst,22.2,0.0,4.5,,0,4565.9
+2026-12-28,bru_tile_scan,release signoff,runs/2026-12-28-release-1.6-second.rst,43.5,0.0,6.6,,0,4572.6
+2026-12-28,bru_engine_area,release signoff,runs/2026-12-28-release-1.6-second.rst,39.6,0.0,12.3,,0,3278.2
+2026-12-28,bru_tile_area,release signoff,runs/2026-12-28-release-1.6-second.rst,35.9,0.0,8.3,,0,4453.0
