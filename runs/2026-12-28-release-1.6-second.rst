@@ -143,15 +143,70 @@ byte changed. All thirteen hand-off folders passed ``sha256sum -c``.
 DRC windows of the metal change
 -------------------------------
 
-``make check-drc-windows-metal`` failed. The change's new wires cross 11
-windows of the DRC grid. The full sign-off's draw and the seeded draws of
-seeds 1 (19:02 to 19:38 UTC) and 2, 3 and 4 (20:32 to 21:08) all passed;
-between them they drew 10 of the 11 windows, and window (21, 4) at 210.0,
-39.13 um was in none::
+``make check-drc-windows-metal`` passed once the seeded draws of seeds 11
+and 16 had passed. The change's new wires cross 11 windows of the DRC grid.
+
+In the release run's first session the full sign-off's draw and the seeded
+draws of seeds 1 (19:02 to 19:38 UTC) and 2, 3 and 4 (20:32 to 21:08) all
+passed; between them they drew 10 of the 11 windows, and window (21, 4) at
+210.0, 39.13 um was in none, so the check failed::
 
     drc_windows.py: window (21, 4) at 210.0, 39.13 um: UNDRAWN
     drc_windows.py: FAIL 1 of 11 windows with new wires were in no passing draw
 
-Draws of seeds 5 to 10 (``DRAW_JOBS=2``) started at 21:11 and were stopped
-at 21:44, about 40% through each, so that this record could land; their
-windows were not read. The window stays unchecked.
+Draws of seeds 5 to 10 (``DRAW_JOBS=2``) ran from 21:11 to 21:44 and were
+stopped unfinished, about 40% through each.
+
+The draws went on from 22:37 UTC, in a new checkout of ``4b4eac5`` on the
+same build folder, whose metal change DEF is still ``7b649626`` (each
+draw's report lists it among its inputs). A draw writes its windows' GDS
+files in its first four minutes, and ``drc_windows.py``'s window finder,
+run on those files, gave each draw's windows with new wires:
+
+=========== ======================================================== =========================
+seed        windows with new wires (column, row)                     draw
+=========== ======================================================== =========================
+5           (21, 1), (21, 7), (22, 1), (22, 6), (22, 7)              stopped at 21:44
+6           (21, 1), (21, 6), (21, 7), (22, 6), (22, 7)              stopped at 21:44
+7           (21, 0), (21, 6), (21, 7), (22, 1), (22, 7)              stopped at 21:44
+8           (21, 0), (21, 6), (21, 7), (22, 1), (22, 6), (22, 7)     stopped at 21:44
+9           (21, 0), (21, 1), (21, 2), (21, 5), (21, 6), (21, 7),    stopped at 21:44
+            (22, 1), (22, 6), (22, 7)
+10          (21, 0), (21, 1), (21, 3), (21, 6), (21, 7), (22, 6),    stopped at 21:44
+            (22, 7)
+11          (21, 0), (21, 4), (21, 6), (21, 7), (22, 1), (22, 7)     passed
+12          (21, 0), (21, 1), (21, 7), (22, 1), (22, 6), (22, 7)     stopped at 22:44
+13          (21, 2), (21, 6), (21, 7), (22, 1), (22, 6), (22, 7)     stopped at 22:44
+14          (21, 0), (21, 1), (21, 6), (21, 7), (22, 1), (22, 6),    stopped at 22:44
+            (22, 7)
+15          (21, 0), (21, 6), (21, 7), (22, 1), (22, 6), (22, 7)     stopped at 22:44
+16          (21, 0), (21, 1), (21, 4), (21, 5), (21, 7), (22, 1),    passed
+            (22, 7)
+=========== ======================================================== =========================
+
+Seeds 11 to 16 started at 22:37 (``make drc-draws-metal SEEDS=N
+DRAW_JOBS=2``, one make a seed); at 22:44 the draws of seeds 12 to 15,
+which held no undrawn window, were stopped, and at 22:46 those of seeds 11
+and 16 were stopped and started again with ``DRAW_JOBS=6`` to use the freed
+cores. Both passed at 23:05; from their logs (``build/eco_metal/drc_11.log``
+and ``drc_16.log``)::
+
+    PASS  drc          3 of 3 items passed, 1121 s
+    PASS  drc          3 of 3 items passed, 1133 s
+
+The stopped draws' folders, which hold no report, were moved out of the
+build's sign-off folder, since the check reads every seeded draw's folder
+and fails on a folder without a report. ``make check-drc-windows-metal`` at
+23:08::
+
+    drc_windows.py: build/signoff/bru_tile_metal_eco.drc_11: drc pass, 165 windows, of which 6 hold new wires: (21, 0), (21, 4), (21, 6), (21, 7), (22, 1), (22, 7)
+    drc_windows.py: build/signoff/bru_tile_metal_eco.drc_16: drc pass, 168 windows, of which 7 hold new wires: (21, 0), (21, 1), (21, 4), (21, 5), (21, 7), (22, 1), (22, 7)
+    drc_windows.py: window (21, 3) at 210.0, 29.35 um: build/signoff/bru_tile_metal_eco.drc_3
+    drc_windows.py: window (21, 4) at 210.0, 39.13 um: build/signoff/bru_tile_metal_eco.drc_11, build/signoff/bru_tile_metal_eco.drc_16
+    drc_windows.py: PASS all 11 windows with new wires were in a passing draw
+
+Window (21, 3) is in one passing draw (seed 3), window (21, 4) in two,
+every other window with new wires in at least two. ``make handoff-eco`` then
+wrote the metal change's hand-off folder again with this ``drc_windows.json``;
+all thirteen hand-off folders pass ``sha256sum -c``, and the tile layouts
+still match ``runs/release-1.6-layouts.sha256`` (14 files, 0 failed).

@@ -107,3 +107,4 @@ date,design,stage,record,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell
 2026-12-28,bru_tile_scan,release signoff,runs/2026-12-28-release-1.6-second.rst,43.5,0.0,6.6,,0,4572.6
 2026-12-28,bru_engine_area,release signoff,runs/2026-12-28-release-1.6-second.rst,39.6,0.0,12.3,,0,3278.2
 2026-12-28,bru_tile_area,release signoff,runs/2026-12-28-release-1.6-second.rst,35.9,0.0,8.3,,0,4453.0
+2026-12-28,bru_tile_metal_eco,drc draws,runs/2026-12-28-release-1.6-second.rst,,,,,0,
